@@ -1,0 +1,437 @@
+================================================================================
+Hulusi-CFU interface specification
+================================================================================
+
+1 Overview
+================================================================================
+
+The channel fan-out unit (CFU) connects one die-to-die (D2D) adapter to 12
+channel controllers. Inbound flits from the adapter carry read and write
+requests and write data. The unit forwards each request to its channel's
+command port, holds each write line in the channel's write buffer and streams
+it to the channel's write port, and packs the read lines that the channels
+return into outbound flits. Outbound flits also return write-line credits and
+command credits to the adapter. A request/acknowledge register port on its own
+clock gives configuration and status.
+
+Everything in this document can be observed at the ports and registers. The
+internal structure is described in the design plan.
+
+2 Ports
+================================================================================
+
+2.1 Port list
+--------------------------------------------------------------------------------
+
+The ports are listed by interface in the table below. N runs from 0 to 11.
+Every output is driven from a flip-flop.
+
+================== ===== ======= ============= ======================================
+Port               Dir   Width   Clock         Function
+================== ===== ======= ============= ======================================
+clk_core           in    1       .             datapath clock, 889 ps
+clk_reg            in    1       .             register clock, 20 ns, asynchronous
+scan_clk           in    1       .             scan shift clock, 10 ns
+rst_core_n         in    1       async         core reset, active low
+rst_reg_n          in    1       async         register reset, active low
+scan_mode          in    1       static        1 in scan shift mode
+scan_en            in    1       scan_clk      scan shift enable
+scan_in            in    20      scan_clk      scan chain inputs
+scan_out           out   20      scan_clk      scan chain outputs
+d2d_rx_valid       in    1       clk_core      inbound beat valid
+d2d_rx_ready       out   1       clk_core      inbound beat ready
+d2d_rx_data        in    256     clk_core      inbound beat
+d2d_tx_valid       out   1       clk_core      outbound beat valid
+d2d_tx_ready       in    1       clk_core      outbound beat ready
+d2d_tx_data        out   256     clk_core      outbound beat
+chN_cmd_valid      out   1       clk_core      command valid
+chN_cmd_ready      in    1       clk_core      command ready
+chN_cmd_data       out   48      clk_core      request, as received
+chN_wr_valid       out   1       clk_core      write beat valid
+chN_wr_ready       in    1       clk_core      write beat ready
+chN_wr_data        out   128     clk_core      write beat
+chN_wr_last        out   1       clk_core      last beat of a line
+chN_rd_valid       in    1       clk_core      read beat valid
+chN_rd_ready       out   1       clk_core      read beat ready
+chN_rd_data        in    128     clk_core      read beat
+chN_rd_tag         in    8       clk_core      read tag
+reg_req            in    1       clk_reg       register request
+reg_write          in    1       clk_reg       1 for a write
+reg_addr           in    8       clk_reg       byte address
+reg_wdata          in    32      clk_reg       write data
+reg_ack            out   1       clk_reg       register acknowledge
+reg_rdata          out   32      clk_reg       read data, valid with reg_ack
+================== ===== ======= ============= ======================================
+
+In functional mode ``scan_mode`` and ``scan_en`` are 0 and ``scan_in`` is
+ignored. ``scan_out`` carries no function in functional mode.
+
+2.2 Valid/ready transfers
+--------------------------------------------------------------------------------
+
+Every clk_core interface uses the same rule. A transfer takes place at a
+rising edge of clk_core at which both valid and ready are 1. Once a sender
+raises valid, it keeps valid and its data unchanged until the transfer. A
+receiver may raise and lower ready at any time. The unit follows this rule on
+its outputs (``d2d_tx``, ``chN_cmd``, ``chN_wr``), and expects it on its
+inputs (``d2d_rx``, ``chN_rd``).
+
+The unit's ready outputs (``d2d_rx_ready``, ``chN_rd_ready``) come from
+flip-flops. A sender may therefore see ready one cycle late. The unit accepts
+every beat that is offered while its ready output is 1, and loses no beat.
+
+The ready inputs (``d2d_tx_ready``, ``chN_cmd_ready``, ``chN_wr_ready``)
+may be held low for any number of cycles. No data is lost or reordered.
+
+3 Inbound flits
+================================================================================
+
+3.1 Beats and slots
+--------------------------------------------------------------------------------
+
+An inbound flit is eight beats of 256 bits, accepted on ``d2d_rx``. Beat 0
+is the header and beats 1 to 7 are slots 1 to 7. The unit counts beats from
+the first transfer after a core reset, so the adapter must start every flit
+with its header and send exactly eight beats a flit. Beats of one flit may be
+separated by idle cycles.
+
+The header holds the slot map and four request positions.
+
+=========== ====================================================================
+Bits        Header field
+=========== ====================================================================
+191:0       request positions 0 to 3; position i in bits 48i+47 to 48i
+198:192     slot map; bit 191+s is 1 when slot s carries write data and 0 when
+            it carries commands (s = 1 to 7)
+255:199     reserved, ignored
+=========== ====================================================================
+
+A command slot holds request positions 0 to 3 in bits 191:0, like the header,
+and bits 255:192 are ignored. A data slot holds 32 bytes of write data.
+
+3.2 Requests
+--------------------------------------------------------------------------------
+
+A request position holds one 48-bit request in the format below.
+
+=========== ============ =======================================================
+Bits        Field        Values
+=========== ============ =======================================================
+47:46       opcode       0 none, 1 read, 2 write, 3 reserved
+45:42       channel      0 to 11; 12 to 15 are invalid
+41:34       tag          any, forwarded unchanged
+33:0        line address any, forwarded unchanged
+=========== ============ =======================================================
+
+A position with opcode 0 is empty and is ignored. The request order of a
+flit is header positions 0 to 3, then slot 1 positions 0 to 3, and so on to
+slot 7. The unit reads only the opcode and the channel, and forwards all 48
+bits unchanged on ``chN_cmd_data``.
+
+3.3 Write data
+--------------------------------------------------------------------------------
+
+Each accepted write owns two data slots of its own flit. They are the first
+two data slots after the write's own slot (the header counts as slot 0) that
+no earlier write of the flit has claimed, taken in request order. The first
+slot carries bytes 0 to 31 of the 64-byte line and the second bytes 32 to 63.
+
+For example, with a header that holds writes W0 (position 0) and W1 (position
+2) and a slot map that marks slots 1, 2, 4 and 5 as data, W0 owns slots 1 and
+2 and W1 owns slots 4 and 5, and slot 3 is a command slot.
+
+3.4 Credits
+--------------------------------------------------------------------------------
+
+The adapter keeps two kinds of credits for each channel and sends a request
+only while it holds the credits that the request needs.
+
+============== ======================= ===============================================
+Credit         Count after core reset  Taken by
+============== ======================= ===============================================
+command        6 per channel           every read or write to the channel
+write line     32 per channel          every write to the channel
+============== ======================= ===============================================
+
+The command credit count equals the command queue depth, which is fixed at
+6 in this release and given in the INFO register. Credits come back in the
+trailers of outbound flits (section 4.3). A command credit is returned when
+the request is transferred on ``chN_cmd`` or when an accepted write is
+dropped (section 3.5). A write-line credit is returned when the line's last
+beat is transferred on ``chN_wr``, or when the write is dropped.
+
+Because every request that the unit accepts has room in its queue and every
+write has room in its write buffer, ``d2d_rx_ready`` is 0 only while the core
+is in reset or loading its configuration (section 6). The inbound link is
+never stalled by a slow channel.
+
+3.5 Malformed flits and dropped items
+--------------------------------------------------------------------------------
+
+The unit checks every request in request order, and every data slot, as
+listed below. A dropped request or slot never reaches a channel port, and is
+counted in the status register named in the table.
+
+=================================================== =========== ====================
+Case                                                Counter     Credits
+=================================================== =========== ====================
+opcode 3, or channel 12 to 15                       DROP_FORMAT none taken, none returned
+read or write to a channel whose command credit     DROP_CREDIT none taken, none returned
+count is 0, or write whose line credit count is 0
+write with fewer than two unclaimed data slots      DROP_SHORT  command and line credit
+after its own slot                                              returned
+data slot that no accepted write owns               DROP_ORPHAN .
+=================================================== =========== ====================
+
+The credit counts in the table are the unit's own counts of free queue
+entries and free write-buffer lines. They equal the adapter's counts plus the
+credits not yet returned in a trailer, so an adapter that follows the credit
+rule never causes DROP_CREDIT. A request that fails a check claims no data
+slot. The data slots that a dropped write would have owned are then orphans,
+and each one counts in DROP_ORPHAN. A flit with a malformed item is otherwise
+processed normally.
+
+4 Outbound flits
+================================================================================
+
+4.1 Beats and slot pairs
+--------------------------------------------------------------------------------
+
+An outbound flit is eight beats of 256 bits on ``d2d_tx``.
+
+===== ==========================================================================
+Beat  Content
+===== ==========================================================================
+0, 1  slot pair 0: bytes 0 to 31 and 32 to 63 of a read line, or zero
+2, 3  slot pair 1, as pair 0
+4, 5  slot pair 2, as pair 0
+6     reserved, zero
+7     trailer
+===== ==========================================================================
+
+The beats of a flit follow each other with no idle cycle, except where
+``d2d_tx_ready`` is 0. The unit starts a flit when a read line is complete
+or when credits have been waiting for CREDIT_WAIT cycles (section 5.2). A
+line that is completed while a flit is in progress takes the next slot pair
+of that flit that has not yet been filled. An empty slot pair is sent as
+zeros and has its valid bit 0 in the trailer.
+
+4.2 Read lines
+--------------------------------------------------------------------------------
+
+A read line is returned by a controller as four beats on ``chN_rd``, in
+order and with no other line between them, though idle cycles may fall
+between beats. Beat k carries bytes 16k to 16k+15 of the line. The unit takes
+the tag from beat 0 and ignores ``chN_rd_tag`` on beats 1 to 3. The unit
+counts the beats of each port from the first transfer after a core reset.
+
+4.3 Trailer
+--------------------------------------------------------------------------------
+
+The trailer is built when the flit's trailer beat is read out. It reports
+the tag of each slot pair and all the credits that are due at that time.
+
+=========== ====================================================================
+Bits        Trailer field
+=========== ====================================================================
+9p+7:9p     tag of slot pair p (p = 0 to 2)
+9p+8        1 when slot pair p carries a line
+31:27       zero
+32+6N+5:    write-line credits returned for channel N (N = 0 to 11), 0 to 32
+32+6N
+127:104     zero
+128+4N+3:   command credits returned for channel N (N = 0 to 11), 0 to 8
+128+4N
+255:176     zero
+=========== ====================================================================
+
+A credit event (section 3.4) is reported in exactly one trailer. That
+trailer leaves no earlier than the event and no later than CREDIT_WAIT + 24
+cycles after it when ``d2d_tx_ready`` is 1.
+
+5 Ordering, latency and throughput
+================================================================================
+
+5.1 Ordering
+--------------------------------------------------------------------------------
+
+Where requests meet on one resource, the outcome is fixed as below.
+
+=============================================== ================================
+Resource                                        Order
+=============================================== ================================
+commands to one channel                         request order of section 3.2,
+                                                flit by flit
+write lines to one channel                      order of their write requests;
+                                                chN_wr_last on beat 3
+read lines from one channel                     order in which their last beats
+                                                were transferred on chN_rd
+read lines from different channels              free
+reads and writes to one line address            free; the unit does not compare
+                                                addresses
+slot pairs of one flit                          filled in order 0, 1, 2
+=============================================== ================================
+
+A write line is sent on ``chN_wr`` as four beats of 128 bits, beat k holding
+bytes 16k to 16k+15, with ``chN_wr_last`` 1 on beat 3. A write line may leave
+before or after its write command leaves on ``chN_cmd``. The controller pairs
+them in order.
+
+5.2 Latency
+--------------------------------------------------------------------------------
+
+Cycle 0 is the clock edge at which the port transfers the beat. The budgets
+below hold with no reset and the stated conditions.
+
+=============================================== ====== ==========================
+Path                                            Cycles Condition
+=============================================== ====== ==========================
+inbound request to chN_cmd_valid, channels 0     4      the channel's queue is empty
+to 3 and 6 to 9                                         and no earlier request of
+                                                        the same slot is for the
+                                                        same channel
+inbound request to chN_cmd_valid, channels 4,    5      as above
+5, 10 and 11
+last read beat to the transfer of the line's    5 or 6 see below
+first outbound beat
+=============================================== ====== ==========================
+
+A request "reaches its port" at the first edge after which ``chN_cmd_valid``
+is 1 with the request on ``chN_cmd_data``. With an empty queue that is edge
+4 or 5 after the slot's transfer.
+
+For the read path, let the line's last beat be transferred at edge t. The
+figure counts lines for which all of the following hold: no other channel
+transfers a read beat in edges t-4 to t; ``d2d_tx_ready`` is 1 from edge t to
+edge t+6; and either no outbound beat is transferred from edge t to edge t+4,
+or the outbound beat transferred at edge t+5 or t+6 is the first beat of a
+slot pair that is empty or carries this line. Such a line's first beat is
+transferred at edge t+5 or t+6, at most 6 cycles after its last beat.
+
+5.3 Throughput
+--------------------------------------------------------------------------------
+
+The unit accepts one inbound flit every 8 cycles without a stall. The write
+ports together deliver at least three lines every 8 cycles, and the outbound
+port carries three lines in every flit when at least three complete lines
+are waiting, with flits back to back. The workload run measures these rates
+as follows.
+
+========================== =====================================================
+Figure                     Measurement
+========================== =====================================================
+rx_cycles_per_flit         cycles between the first and the last header
+                           transfer on d2d_rx, divided by the flits between them
+tx_cycles_per_flit         the same for outbound flits, over flits that follow
+                           each other with all three slot pairs filled
+write_lines_per_8_cycles   8 x write lines accepted on d2d_rx per cycle over
+                           the same window as rx_cycles_per_flit, with every
+                           line delivered on chN_wr by the end of the run
+read_lines_per_8_cycles    8 x read lines carried per cycle over the window of
+                           tx_cycles_per_flit
+cmd_latency_max            largest request latency of section 5.2
+read_latency_max           largest read-line latency of section 5.2
+========================== =====================================================
+
+6 Clocks, resets and modes
+================================================================================
+
+6.1 Core reset
+--------------------------------------------------------------------------------
+
+``rst_core_n`` is the reset of the whole clk_core link. The D2D adapter and the
+12 controllers are reset with the unit, so flit framing, credits and line beat
+counts restart together on both sides. It is asserted asynchronously and
+released in step with clk_core. While it is 0, and for at least one cycle
+after its release, ``d2d_rx_ready``, ``d2d_tx_valid``, ``chN_cmd_valid``,
+``chN_wr_valid`` and ``chN_rd_ready`` are 0. A core reset empties every
+queue, buffer and pipeline, drops every request and line held in the unit,
+clears the status counters, and restores 6 command credits and 32 line
+credits per channel without a trailer.
+
+After a core reset the core asks the register block for its configuration.
+``d2d_rx_ready`` rises only once the configuration has been loaded, which
+takes at most 16 clk_reg cycles after the release while the register block
+is out of reset. ``d2d_tx_valid``, ``chN_cmd_valid`` and ``chN_wr_valid``
+can rise as soon as there is data, and ``chN_rd_ready`` rises one cycle after
+the release.
+
+The register port keeps working through a core reset. A read of a core
+register (section 7) while the core is in reset returns 0 without waiting
+for the core.
+
+6.2 Register reset
+--------------------------------------------------------------------------------
+
+``rst_reg_n`` resets the register block alone. It is asserted asynchronously
+and released in step with clk_reg. While it is 0, and for at least one cycle
+after its release, ``reg_ack`` is 0. A register reset restores every register
+to its default and sends the default configuration to the core, which goes
+on running on it. No flit, request or line is lost. A request that is in
+progress on the register port when the reset is asserted is abandoned, and
+the host must start it again after the release.
+
+6.3 Modes
+--------------------------------------------------------------------------------
+
+In functional mode (``scan_mode`` = 0, ``scan_en`` = 0) the unit works as
+described here. In scan shift mode (``scan_mode`` = 1, ``scan_en`` = 1) every
+flip-flop is clocked by ``scan_clk``, the resets are held inactive, and the
+20 chains shift from ``scan_in`` to ``scan_out``. Their lengths differ by at
+most one flip-flop.
+
+7 Registers
+================================================================================
+
+7.1 Register port
+--------------------------------------------------------------------------------
+
+The register port uses a four-phase handshake on clk_reg. The host raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable. The
+unit raises ``reg_ack`` when the access is done, with ``reg_rdata`` valid for
+a read. The host then lowers ``reg_req``, and the unit lowers ``reg_ack``.
+The host keeps its inputs stable until ``reg_ack`` is 1, and raises
+``reg_req`` again only after ``reg_ack`` is 0. ``reg_rdata`` is 0 after a
+write.
+
+An access to a register of the register block takes at most 4 clk_reg cycles
+from ``reg_req`` to ``reg_ack``. A read of a core register crosses into
+clk_core and back and takes at most 12 clk_reg cycles. Addresses are byte
+addresses of 32-bit words, and the low two address bits are ignored. An
+address that is not listed reads as 0 and ignores writes. Writes to read-only
+registers are ignored.
+
+7.2 Register map
+--------------------------------------------------------------------------------
+
+The registers are listed in the next table. Bits that are not named read 0.
+
+======= ============ ====== ====== ============ ===================================
+Address Name         Access Domain Reset        Bits
+======= ============ ====== ====== ============ ===================================
+0x00    ID           RO     reg    0x43465501   31:0 identifier
+0x04    INFO         RO     reg    0x00402006   3:0 command queue depth (6),
+                                                15:8 write lines per channel (32),
+                                                23:16 repack line slots (64)
+0x08    SCRATCH      RW     reg    0x00000000   31:0 free for software
+0x0C    CREDIT_WAIT  RW     reg    0x00000010   7:0 cycles that returned credits
+                                                wait before they start a flit
+                                                of their own; 0 starts one at once
+0x10    CORE_STATUS  RO     core   0x00000000   0 core running: out of reset and
+                                                configuration loaded
+0x14    DROP_FORMAT  RO     core   0x00000000   15:0 dropped requests, saturating
+0x18    DROP_CREDIT  RO     core   0x00000000   15:0 dropped requests, saturating
+0x1C    DROP_SHORT   RO     core   0x00000000   15:0 dropped writes, saturating
+0x20    DROP_ORPHAN  RO     core   0x00000000   15:0 dropped data slots, saturating
+0x24    FLITS_IN     RO     core   0x00000000   15:0 inbound flits, wrapping
+0x28    FLITS_OUT    RO     core   0x00000000   15:0 outbound flits, wrapping
+======= ============ ====== ====== ============ ===================================
+
+The core registers are cleared by a core reset and kept through a register
+reset. FLITS_IN counts headers transferred on ``d2d_rx`` and FLITS_OUT counts
+trailers transferred on ``d2d_tx``. A counter's read returns a value that it
+held within the read's own handshake.
+
+A write to CREDIT_WAIT reaches the core within 16 clk_reg cycles after
+``reg_ack``. The new value applies to credits that begin to wait after it
+arrives.
