@@ -1,0 +1,19 @@
+// ============================================================================
+// cfu_clock_gate.sv : integrated clock gate for register banks
+// ============================================================================
+
+module cfu_clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic scan_en,
+    output logic gated_clk
+);
+
+    ICGx2_ASAP7_75t_R u_gate (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (scan_en),
+        .GCLK (gated_clk)
+    );
+
+endmodule
