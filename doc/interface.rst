@@ -107,7 +107,8 @@ Bits        Header field
 =========== ====================================================================
 
 A command slot holds request positions 0 to 3 in bits 191:0, like the header,
-and bits 255:192 are ignored. A data slot holds 32 bytes of write data.
+and bits 255:192 are ignored. A data slot holds 32 bytes of write data. In
+every 256-bit beat, inbound and outbound, byte b occupies bits 8b+7 to 8b.
 
 3.2 Requests
 --------------------------------------------------------------------------------
@@ -156,9 +157,9 @@ write line     32 per channel          every write to the channel
 The command credit count equals the command queue depth, which is fixed at
 6 in this release and given in the INFO register. Credits come back in the
 trailers of outbound flits (section 4.3). A command credit is returned when
-the request is transferred on ``chN_cmd`` or when an accepted write is
-dropped (section 3.5). A write-line credit is returned when the line's last
-beat is transferred on ``chN_wr``, or when the write is dropped.
+the request is transferred on ``chN_cmd`` or when a write is dropped as short
+(section 3.5). A write-line credit is returned when the line's last beat is
+transferred on ``chN_wr``, or when the write is dropped as short.
 
 Because every request that the unit accepts has room in its queue and every
 write has room in its write buffer, ``d2d_rx_ready`` is 0 only while the core
@@ -183,8 +184,9 @@ after its own slot                                              returned
 data slot that no accepted write owns               DROP_ORPHAN .
 =================================================== =========== ====================
 
-The credit counts in the table are the unit's own counts of free queue
-entries and free write-buffer lines. They equal the adapter's counts plus the
+A short write takes no credit from the unit's counts, so a later request of
+the same slot sees the counts without it. The credit counts in the table are
+the unit's own counts of free queue entries and free write-buffer lines. They equal the adapter's counts plus the
 credits not yet returned in a trailer, so an adapter that follows the credit
 rule never causes DROP_CREDIT. A request that fails a check claims no data
 slot. The data slots that a dropped write would have owned are then orphans,
@@ -273,7 +275,8 @@ slot pairs of one flit                          filled in order 0, 1, 2
 =============================================== ================================
 
 A write line is sent on ``chN_wr`` as four beats of 128 bits, beat k holding
-bytes 16k to 16k+15, with ``chN_wr_last`` 1 on beat 3. A write line may leave
+bytes 16k to 16k+15, with ``chN_wr_last`` 1 on beat 3. Idle cycles may fall
+between the beats of a line, and no beat of another line comes between them. A write line may leave
 before or after its write command leaves on ``chN_cmd``. The controller pairs
 them in order.
 
@@ -342,9 +345,10 @@ read_latency_max           largest read-line latency of section 5.2
 ``rst_core_n`` is the reset of the whole clk_core link. The D2D adapter and the
 12 controllers are reset with the unit, so flit framing, credits and line beat
 counts restart together on both sides. It is asserted asynchronously and
-released in step with clk_core. While it is 0, and for at least one cycle
-after its release, ``d2d_rx_ready``, ``d2d_tx_valid``, ``chN_cmd_valid``,
-``chN_wr_valid`` and ``chN_rd_ready`` are 0. A core reset empties every
+released in step with clk_core, which keeps running. From the first clk_core
+edge after ``rst_core_n`` falls until at least one cycle after its release,
+``d2d_rx_ready``, ``d2d_tx_valid``, ``chN_cmd_valid``, ``chN_wr_valid`` and
+``chN_rd_ready`` are 0. A core reset empties every
 queue, buffer and pipeline, drops every request and line held in the unit,
 clears the status counters, and restores 6 command credits and 32 line
 credits per channel without a trailer.
@@ -364,8 +368,8 @@ for the core.
 --------------------------------------------------------------------------------
 
 ``rst_reg_n`` resets the register block alone. It is asserted asynchronously
-and released in step with clk_reg. While it is 0, and for at least one cycle
-after its release, ``reg_ack`` is 0. A register reset restores every register
+and released in step with clk_reg. From the first clk_reg edge after it falls
+until at least one cycle after its release, ``reg_ack`` is 0. A register reset restores every register
 to its default and sends the default configuration to the core, which goes
 on running on it. No flit, request or line is lost. A request that is in
 progress on the register port when the reset is asserted is abandoned, and
