@@ -348,17 +348,18 @@ counts restart together on both sides. It is asserted asynchronously and
 released in step with clk_core, which keeps running. From the first clk_core
 edge after ``rst_core_n`` falls until at least one cycle after its release,
 ``d2d_rx_ready``, ``d2d_tx_valid``, ``chN_cmd_valid``, ``chN_wr_valid`` and
-``chN_rd_ready`` are 0. A core reset empties every
-queue, buffer and pipeline, drops every request and line held in the unit,
-clears the status counters, and restores 6 command credits and 32 line
-credits per channel without a trailer.
+``chN_rd_ready`` are 0. A core reset empties every queue, buffer and
+pipeline, drops every request and line held in the unit, clears the status
+counters, and restores 6 command credits and 32 line credits per channel
+without a trailer.
 
 After a core reset the core asks the register block for its configuration.
 ``d2d_rx_ready`` rises only once the configuration has been loaded, which
 takes at most 16 clk_reg cycles after the release while the register block
 is out of reset. ``d2d_tx_valid``, ``chN_cmd_valid`` and ``chN_wr_valid``
-can rise as soon as there is data, and ``chN_rd_ready`` rises one cycle after
-the release.
+can rise as soon as there is data, and ``chN_rd_ready`` rises within three
+cycles after the release, because the release passes a two-stage reset
+synchronizer.
 
 The register port keeps working through a core reset. A read of a core
 register (section 7) while the core is in reset returns 0 without waiting
