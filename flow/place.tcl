@@ -34,6 +34,9 @@ repair_design
 detailed_placement
 check_placement
 
+# Scan and repair buffers join the supply nets here.
+global_connect
+
 # ------------------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------------------
