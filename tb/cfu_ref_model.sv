@@ -836,6 +836,8 @@ package cfu_ref_model;
           end
           if (!pair_free) continue;
         end
+        // a core reset that cuts the line's flit short drops the line
+        if (!line.delivered && reset_within(t, now)) continue;
         read_qualified++;
         if (!idle) read_in_flit++;
         if (!line.delivered) begin

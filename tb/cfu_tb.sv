@@ -1306,6 +1306,46 @@ module cfu_tb;
     if (delay < 40 || delay > 40 + CREDIT_SLACK - 7)
       sb.error($sformatf("after the core reset the credit-only flit started %0d edges after its credit, CREDIT_WAIT is 40",
                          delay));
+
+    // core resets shorter than a register cycle, in traffic
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      cmd_policy[ch] = READY_RANDOM;
+      wr_policy[ch]  = READY_RANDOM;
+    end
+    tx_policy         = READY_RANDOM;
+    read_gap_percent  = 20;
+    beat_gap_percent  = 10;
+    generator         = GENERATE_RANDOM;
+    for (int i = 0; i < 6; i++) begin
+      wait_edges(rng.range(80, 240));
+      short_core_reset(rng.range(1, 4));
+    end
+    wait_edges(300);
+    drain("after the short core resets");
+  endtask
+
+  // The reset is asserted after a rising edge and held for the given number
+  // of rising edges, so that the register side may never sample it.
+  task automatic short_core_reset(int edges);
+    register_access after;
+    int             waited;
+    @(posedge clk_core);
+    #0.2;
+    rst_core_n = 1'b0;
+    core_resets++;
+    repeat (edges) @(posedge clk_core);
+    after = new(1'b0, ADDR_CORE_STATUS, '0);
+    register_start(after);
+    core_release_request = 1;
+    waited = 0;
+    while (!rx_running && waited < CONFIG_LOAD_CYCLES + 2) begin
+      @(posedge clk_reg);
+      waited++;
+    end
+    if (!rx_running)
+      sb.error($sformatf("d2d_rx_ready did not rise within %0d register cycles of a core reset of %0d edges",
+                         CONFIG_LOAD_CYCLES + 2, edges));
+    register_wait(after);
   endtask
 
   task automatic test_reg_reset();
@@ -1458,6 +1498,32 @@ module cfu_tb;
     source.take(value);
     send(item);
     expect_format += 1;
+
+    // orphans as the third and fourth data slots, then a write that owns
+    // the last two
+    item = source.blank();
+    value = source.request(OP_WRITE, 5);
+    item.put(0, 0, value);
+    source.take(value);
+    for (int slot = 1; slot <= 4; slot++) item.mark_data(slot, rng.beat());
+    value = source.request(OP_WRITE, 6);
+    item.put(5, 2, value);
+    source.take(value);
+    item.mark_data(6, rng.beat());
+    item.mark_data(7, rng.beat());
+    send(item);
+    expect_orphan += 2;
+
+    // four orphans ahead of the write's own slot
+    item = source.blank();
+    for (int slot = 1; slot <= 4; slot++) item.mark_data(slot, rng.beat());
+    value = source.request(OP_WRITE, 11);
+    item.put(5, 0, value);
+    source.take(value);
+    item.mark_data(6, rng.beat());
+    item.mark_data(7, rng.beat());
+    send(item);
+    expect_orphan += 4;
 
     // a data slot with no write at all, next to a well-formed write
     item = source.structured(1, 1);
