@@ -1,0 +1,283 @@
+// ============================================================================
+// cfu_xcheck_tb.sv : four-state check of control outputs after reset
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module cfu_xcheck_tb;
+
+  localparam int CHANNELS = 12;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic         clk_core     = 1'b0;
+  logic         clk_reg      = 1'b0;
+  logic         scan_clk     = 1'b0;
+  logic         rst_core_n   = 1'b0;
+  logic         rst_reg_n    = 1'b0;
+  logic         scan_mode    = 1'b0;
+  logic         scan_en      = 1'b0;
+  logic [19:0]  scan_in      = '0;
+  logic [19:0]  scan_out;
+
+  logic         d2d_rx_valid = 1'b0;
+  logic         d2d_rx_ready;
+  logic [255:0] d2d_rx_data  = '0;
+  logic         d2d_tx_valid;
+  logic         d2d_tx_ready = 1'b1;
+  logic [255:0] d2d_tx_data;
+
+  logic         reg_req      = 1'b0;
+  logic         reg_write    = 1'b0;
+  logic [7:0]   reg_addr     = '0;
+  logic [31:0]  reg_wdata    = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+
+  // per channel, under the port names and as arrays for the checks
+  logic         cmd_valid [CHANNELS];
+  logic         cmd_ready [CHANNELS];
+  logic [47:0]  cmd_data  [CHANNELS];
+  logic         wr_valid  [CHANNELS];
+  logic         wr_ready  [CHANNELS];
+  logic         wr_last   [CHANNELS];
+  logic         rd_valid  [CHANNELS];
+  logic         rd_ready  [CHANNELS];
+  logic [127:0] rd_data   [CHANNELS];
+  logic [7:0]   rd_tag    [CHANNELS];
+
+`define CFU_CHANNEL(n) \
+  logic         ch``n``_cmd_valid; \
+  logic         ch``n``_cmd_ready; \
+  logic [47:0]  ch``n``_cmd_data; \
+  logic         ch``n``_wr_valid; \
+  logic         ch``n``_wr_ready; \
+  logic [127:0] ch``n``_wr_data; \
+  logic         ch``n``_wr_last; \
+  logic         ch``n``_rd_valid; \
+  logic         ch``n``_rd_ready; \
+  logic [127:0] ch``n``_rd_data; \
+  logic [7:0]   ch``n``_rd_tag; \
+  assign cmd_valid[n]       = ch``n``_cmd_valid; \
+  assign cmd_data[n]        = ch``n``_cmd_data; \
+  assign wr_valid[n]        = ch``n``_wr_valid; \
+  assign wr_last[n]         = ch``n``_wr_last; \
+  assign rd_ready[n]        = ch``n``_rd_ready; \
+  assign ch``n``_cmd_ready  = cmd_ready[n]; \
+  assign ch``n``_wr_ready   = wr_ready[n]; \
+  assign ch``n``_rd_valid   = rd_valid[n]; \
+  assign ch``n``_rd_data    = rd_data[n]; \
+  assign ch``n``_rd_tag     = rd_tag[n];
+
+  `CFU_CHANNEL(0)
+  `CFU_CHANNEL(1)
+  `CFU_CHANNEL(2)
+  `CFU_CHANNEL(3)
+  `CFU_CHANNEL(4)
+  `CFU_CHANNEL(5)
+  `CFU_CHANNEL(6)
+  `CFU_CHANNEL(7)
+  `CFU_CHANNEL(8)
+  `CFU_CHANNEL(9)
+  `CFU_CHANNEL(10)
+  `CFU_CHANNEL(11)
+
+`undef CFU_CHANNEL
+
+  cfu dut (.*);
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  always begin
+    #0.445 clk_core = 1'b1;
+    #0.444 clk_core = 1'b0;
+  end
+
+  always #10.0 clk_reg = ~clk_reg;
+
+  initial begin
+    #150000.0;
+    $error("watchdog: the check is still running after 150 us");
+    $finish;
+  end
+
+  // ==========================================================================
+  // Unknown control outputs
+  // ==========================================================================
+
+  // both resets are asserted from time 0, so edges count from reset
+  int core_edges = 0;
+  int reg_edges  = 0;
+  int unknowns   = 0;
+
+  always @(posedge clk_core) core_edges++;
+  always @(posedge clk_reg) reg_edges++;
+
+  function automatic void report(string name, logic value, string clock_name, int edges);
+    if ($isunknown(value)) begin
+      unknowns++;
+      if (unknowns <= 20) $error("%s is %b at %0.3f ns, %0d %s edges after reset", name, value, $realtime, edges, clock_name);
+    end
+  endfunction
+
+  // Outputs are sampled at the falling edge, from the first rising edge in reset on.
+  always @(negedge clk_core) begin
+    if (core_edges >= 1) begin
+      report("d2d_rx_ready", d2d_rx_ready, "clk_core", core_edges);
+      report("d2d_tx_valid", d2d_tx_valid, "clk_core", core_edges);
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        report($sformatf("ch%0d_cmd_valid", ch), cmd_valid[ch], "clk_core", core_edges);
+        report($sformatf("ch%0d_wr_valid", ch), wr_valid[ch], "clk_core", core_edges);
+        report($sformatf("ch%0d_wr_last", ch), wr_last[ch], "clk_core", core_edges);
+        report($sformatf("ch%0d_rd_ready", ch), rd_ready[ch], "clk_core", core_edges);
+      end
+    end
+  end
+
+  always @(negedge clk_reg) begin
+    if (reg_edges >= 1) report("reg_ack", reg_ack, "clk_reg", reg_edges);
+  end
+
+  // ==========================================================================
+  // Controllers
+  // ==========================================================================
+
+  int         commands_seen  = 0;
+  int         write_beats    = 0;
+  int         read_beats     = 0;
+  int         outbound_beats = 0;
+  logic [7:0] read_tags [CHANNELS][$];
+  int         return_beat [CHANNELS];
+
+  initial begin
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      cmd_ready[ch]   = 1'b1;
+      wr_ready[ch]    = 1'b1;
+      rd_valid[ch]    = 1'b0;
+      rd_data[ch]     = '0;
+      rd_tag[ch]      = '0;
+      return_beat[ch] = 0;
+    end
+  end
+
+  // Read commands are answered with a four-beat line on the same channel.
+  always @(negedge clk_core) begin
+    if (rst_core_n) begin
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        if (cmd_valid[ch] === 1'b1 && cmd_ready[ch]) begin
+          commands_seen++;
+          if (cmd_data[ch][47:46] == 2'd1) read_tags[ch].push_back(cmd_data[ch][41:34]);
+        end
+        if (wr_valid[ch] === 1'b1 && wr_ready[ch]) write_beats++;
+        if (rd_valid[ch] && rd_ready[ch] === 1'b1) begin
+          read_beats++;
+          return_beat[ch]++;
+          if (return_beat[ch] == 4) begin
+            return_beat[ch] = 0;
+            void'(read_tags[ch].pop_front());
+          end
+        end
+        rd_valid[ch] = read_tags[ch].size() > 0;
+        rd_data[ch]  = {4{24'h0, 4'(ch), 2'(return_beat[ch]), 2'b01}};
+        rd_tag[ch]   = read_tags[ch].size() > 0 ? read_tags[ch][0] : 8'h00;
+      end
+      if (d2d_tx_valid === 1'b1 && d2d_tx_ready) outbound_beats++;
+    end
+  end
+
+  // ==========================================================================
+  // Adapter and register host
+  // ==========================================================================
+
+  function automatic logic [47:0] request(logic [1:0] opcode, int channel, logic [7:0] tag);
+    return {opcode, 4'(channel), tag, 34'(channel * 64)};
+  endfunction
+
+  task automatic send_flit();
+    logic [255:0] beats [8];
+    for (int beat = 0; beat < 8; beat++) beats[beat] = '0;
+    beats[0][47:0]    = request(2'd2, 0, 8'h10);
+    beats[0][95:48]   = request(2'd1, 1, 8'h21);
+    beats[0][143:96]  = request(2'd1, 6, 8'h26);
+    beats[0][191:144] = request(2'd1, 11, 8'h2B);
+    beats[0][193:192] = 2'b11;
+    beats[1]          = {8{32'hA5A5_0001}};
+    beats[2]          = {8{32'hA5A5_0002}};
+    beats[3][47:0]    = request(2'd1, 4, 8'h34);
+    for (int beat = 0; beat < 8; beat++) begin
+      @(negedge clk_core);
+      while (d2d_rx_ready !== 1'b1) @(negedge clk_core);
+      d2d_rx_valid = 1'b1;
+      d2d_rx_data  = beats[beat];
+    end
+    @(negedge clk_core);
+    d2d_rx_valid = 1'b0;
+    d2d_rx_data  = '0;
+  endtask
+
+  task automatic register_access(logic write, logic [7:0] address, logic [31:0] data);
+    int waited;
+    @(negedge clk_reg);
+    reg_req   = 1'b1;
+    reg_write = write;
+    reg_addr  = address;
+    reg_wdata = data;
+    waited    = 0;
+    while (reg_ack !== 1'b1 && waited < 40) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    if (reg_ack !== 1'b1) $error("no reg_ack for the access to %h", address);
+    reg_req = 1'b0;
+    waited  = 0;
+    while (reg_ack !== 1'b0 && waited < 40) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    int waited;
+
+    // both resets from time 0, register block released first
+    repeat (4) @(posedge clk_reg);
+    @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    repeat (2) @(posedge clk_reg);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+
+    // configuration load, then one access of each kind
+    waited = 0;
+    while (d2d_rx_ready !== 1'b1 && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (d2d_rx_ready !== 1'b1) $error("d2d_rx_ready did not rise after reset");
+    register_access(1'b0, 8'h00, '0);
+    register_access(1'b1, 8'h08, 32'h1234_5678);
+    register_access(1'b0, 8'h10, '0);
+
+    // one flit with a write and four reads, and the lines back out
+    send_flit();
+    repeat (400) @(posedge clk_core);
+    register_access(1'b0, 8'h24, '0);
+
+    $display("%0d commands, %0d write beats, %0d read beats, %0d outbound beats, %0d unknown samples",
+             commands_seen, write_beats, read_beats, outbound_beats, unknowns);
+    if (commands_seen != 5 || write_beats != 4 || read_beats != 16 || outbound_beats < 16)
+      $error("the traffic did not complete, so the check is not complete either");
+    if (unknowns == 0) $display("XCHECK PASS");
+    else $error("XCHECK FAIL: %0d unknown control output samples", unknowns);
+    $finish;
+  end
+
+endmodule
