@@ -16,6 +16,9 @@ Run   Record                            Stage       WNS ps  TNS ps  Hold   Overf
                                                                     ps
 ===== ================================= =========== ======= ======= ====== ======== ===== ========
 001   ``001_first_synthesis.rst``       synthesis   -39     -263    -21    .        .     8,722
+002   ``002_first_placement.rst``       placement   -30.8   -739    .      .        .     11,077
+002   ``002_first_placement.rst``       trial tree  -54.7   -5,200  .      .        .     11,311
+002   ``002_first_placement.rst``       global rte  -80.6   -4,250  .      0        .     11,311
 ===== ================================= =========== ======= ======= ====== ======== ===== ========
 
 A dot marks a figure that the stage does not give.

@@ -1,0 +1,76 @@
+================================================================================
+Hulusi-CFU design review
+================================================================================
+
+1 Findings
+================================================================================
+
+The plan was reviewed against the requirements by passes that had no part in
+writing it, each working concrete cases through the plan. Every finding below
+was shown with a failing case. The table gives the case, its severity, the fix
+that the design now carries and the test or run that covers it. R1 to R12 come
+from the first review and S1 to S5 from a second reading of the plan.
+
+===== ======== ============================================ ============================================ ==========================================
+Item  Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ ==========================================
+R1    high     The tx register idled one cycle a flit, so   Slot reads are issued two cycles ahead into  Workload run: ``tx_cycles_per_flit``
+               an outbound flit took 9 cycles and the       the outbound buffer, and flits run back to   8.000 and ``read_lines_per_8_cycles``
+               repack buffer filled after about 1,500       back.                                        3.000.
+               cycles.
+R2    medium   With tags in a header, a line completing     Tags and credits move to a trailer in beat   Latency run (every qualifying line 5 or
+               after a credit-only flit's header waited 12  7, and a completing line takes the flit's    6 cycles) and the workload's
+               cycles behind empty slots.                   next free slot pair.                         ``read_latency_max``.
+R3    high     A core reset alone cleared the beat count    ``rst_core_n`` resets the whole clk_core     Core-reset runs, with the bench's
+               mid-flit, so every later flit was decoded    link, adapter and controllers included       adapter and controllers reset with the
+               out of phase.                                (interface specification, section 6.1).      unit and a beat offered in the first
+                                                                                                         cycle after release.
+R4    high     Outbound beats were lost under               Output buffers are filled only into room     Backpressure run (random
+               ``d2d_tx_ready`` backpressure, and write     known from registered occupancy, on the      ``d2d_tx_ready``, ``chN_wr_ready`` and
+               ports had the same hazard.                   outbound port and every write port.          ``chN_cmd_ready``) with the scoreboard's
+                                                                                                         data check.
+R5    medium   After two writes the configuration toggle    The register block sends its whole           Register-reset and core-reset runs, which
+               was back at 0, so a one-sided reset left     configuration after its own reset, and the   read back CREDIT_WAIT and check the
+               the two domains on different settings.       core asks for a reload after its reset.      credit-only flit timing against it.
+R6    medium   A synchronous reset never reached a clock-   Gated banks hold data without reset values;  Own four-state check (``make xcheck``)
+               gated bank, so ``d2d_tx_valid`` was unknown  a bank that needs one has the reset in its   on the RTL and the synthesized netlist;
+               after reset.                                 gate enable.                                 gate-level simulation in sign-off.
+R7    medium   A controller holding ``chN_cmd_ready`` for   Per-channel command credits replace the      Command-hold run (queue 3 full behind a
+               its write data filled its queue and stalled  shared request buffer, so the link never     held write, link at 8.00 cycles a flit);
+               the decoder ahead of the data slots, and     stalls on a full queue.                      the message-level Murphi model's
+               every channel stopped.                                                                    deadlock check.
+R8    high     A 472 um trunk plus gate and buffer levels   The tree is rooted at the east pin with a    Trial tree at placement: 334.9 ps (over
+               gave about 365 ps of insertion against 350.  fast trunk, banks one gate and one buffer    the 320 ps trial target, run 002);
+                                                            below their tap.                             routed check still to run.
+R9    high     Late SRAM clock offsets added to a hold need SRAM clock pins take an early offset from a  Offset schedule and hold-buffer share
+               at 3,744 SRAM inputs and took hold buffers   higher tap, and their hold buffers are       scripts on the routed layout; still to
+               to 11.9% of cell area.                       budgeted.                                    run.
+R10   medium   Port registers within the 80 ps skew budget  Port registers are balanced within 40 ps of  Sign-off's clocks check; still to run.
+               could sit 62 ps from their mean, beyond      their mean at SS and FF.
+               sign-off's 5% of the period.
+R11   medium   Size was judged at synthesis, but port,      ``QUEUE_DEPTH`` is set on the count          First synthesis record (run 001):
+               clock and hold buffers add about 16,000      projected to placement.                      projection about 70,200 at depth 6,
+               cells after it.                                                                           over the 48,000 target; placed count
+                                                                                                         69,632 (run 002).
+R12   medium   Only M6 runs along the strip over the        Each return lane is an AND-OR chain that     Global-route congestion map of the
+               macros, and one return bus per channel       every tile merges into, using M6 over the    placement runs: no overflow against
+               needed about 1,536 wires at the centre.      macros and M4 and M6 in the centre band.     physical tracks (run 002).
+S1    high     A repack slot freed after its second read    Each slot pair's tag is copied into a        Repack-full run: ``d2d_tx_ready`` held
+               was reused before the trailer left, so the   register when the pair is assigned, and the  low until all 64 line slots are taken,
+               trailer carried the new line's tag.          trailer is built from those registers.       then every tag checked.
+S2    high     A stalled controller filled the shared       Per-channel command credits equal to the     Command-hold run; malformed run's credit
+               request buffer, and the admission rule       queue depth, returned in the trailer, so     cases; message-level Murphi model.
+               then blocked commands and writes for idle    every accepted request has room in its own
+               channels.                                    queue.
+S3    medium   A registered lane grant moved every later    The line is marked complete at the grant of  Latency run (exact 5 or 6 cycles on
+               step of the read path by one cycle, so the   its last beat, row 2L is read while the      every qualifying line).
+               6-cycle budget failed.                       last beat is written to row 2L+1, and row
+                                                            2L+1 is read one cycle later.
+S4    medium   Round-robin lane arbitration could hold a    Each lane grants the highest beat number     Latency run; no test measures the worst
+               nearly complete line behind 11 new lines     first, with round-robin among equals.        wait under contention, since the
+               for 16 cycles.                                                                            specification's latency rule is for
+                                                                                                         uncontended lines.
+S5    medium   A two-entry outbound buffer fed only from    The outbound buffer has four entries and     Workload run (``tx_cycles_per_flit``
+               registered occupancy gave two beats every    counts reads in flight; three entries were   8.000) and backpressure run.
+               three cycles.                                shown to give only three beats in four.
+===== ======== ============================================ ============================================ ==========================================
