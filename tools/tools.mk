@@ -41,17 +41,19 @@ SYNTH_LIBS = $(foreach flavour,$(SYNTH_FLAVOURS), \
 # Equivalence
 # ==============================================================================
 
-# $(call reference_run,OUT,QUEUE_DEPTH,FILES): the RTL as the golden design
+# $(call reference_run,OUT,QUEUE_DEPTH,FILES,REMOVED_PORTS): the RTL as the
+# golden design, less the outputs that the netlist lacks
 reference_run = $(SYNTH_TOOL) ref --top cfu -G QUEUE_DEPTH=$(2) \
     $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+    $(foreach port,$(4),--remove-port $(port)) \
     --findings $(1).findings -o $(1) $(3)
 
 empty :=
 space := $(empty) $(empty)
 comma := ,
 
-# $(call equiv_job,DIR): the job, completed with this build's Liberty files
-equiv_job = cp tools/eqcheck.yaml $(1)/job.yaml && \
+# $(call equiv_job,DIR,JOB): the job, completed with this build's Liberty files
+equiv_job = cp $(or $(2),tools/equiv.yaml) $(1)/job.yaml && \
     echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))]" >> $(1)/job.yaml
 
 # $(call equiv_run,DIR): from the job's own folder; only exit 0 is a pass
@@ -69,9 +71,20 @@ SIM_CELLS = $(foreach group,AO INVBUF OA SEQ SIMPLE, \
 sim_run = $(SIM_TOOL) sim --threads $(THREADS) --top $(1) --seed $(4) -nospecify \
     $(if $(5),--timescale $(5)) $(SIM_CELLS) $(2) $(3)
 
+# Netlist cells, all flavours, from the cell folder that the Makefile fills
+NETLIST_CELLS = $(foreach model,$(sort $(wildcard $(CELL_DIR)/*.v)),-v $(model))
+
+# $(call gate_sim_run,TOP,FILES,PLUSARGS): a netlist in four states, from unknown
+gate_sim_run = $(SIM_TOOL) sim --threads $(THREADS) --top $(1) --seed 1 -nospecify \
+    --timescale 1ns/1ps $(NETLIST_CELLS) $(2) $(3)
+
 # ==============================================================================
 # Layout
 # ==============================================================================
 
 # $(call pnr_run,SCRIPT,LOG)
 pnr_run = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+
+# $(call pnr_unmatched,LOG): the timer's warnings of SDC names that match
+# nothing; grep's status is 0 when there are any
+pnr_unmatched = grep -E "STA-0366|STA-0363|STA-0471|not found\." $(1)
