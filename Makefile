@@ -16,14 +16,61 @@ BENCH_TOP      := $(call design_value,["bench"]["top"])
 BENCH_WORKLOAD := $(call design_value,["bench"]["plusargs"][0])
 BENCH_TIME     := $(call design_value,["bench"].get("timescale"))
 
-SYNTH_DIR  := build/synth
-SYNTH_NET  := $(SYNTH_DIR)/cfu_synth.v
-LAYOUT_DIR := build/pnr
+SYNTH_DIR       ?= build/synth
+SYNTH_NET       := $(SYNTH_DIR)/cfu_synth.v
+LAYOUT_DIR      ?= build/pnr
+SDC_FUNC        ?= constraints/cfu_func.sdc
+SDC_SHIFT       ?= constraints/cfu_shift.sdc
+OFFSET_SCHEDULE ?= doc/clock_offsets.csv
 
-.PHONY: all synth early bench signoff-ci signoff equiv model \
-        floorplan place cts route FORCE
+# The build folder with its links resolved
+BUILD_REAL := $(shell mkdir -p build && cd build && pwd -P)
+
+SIGNOFF_JOBS ?= 8
+EARLY_JOBS   ?= 4
+
+.PHONY: all synth early bench signoff-ci signoff signoff-run equiv equiv-place model \
+        xcheck scan-sim ci check-place check-floorplan netlist floorplan scan-swap pdn \
+        place cts-trial groute cts route eco final gds views FORCE
+
+.DELETE_ON_ERROR:
 
 all: synth
+
+# $(call refresh_stamp,STAMP,FILES,TEXT): the text and the files' digests,
+# rewritten only when they differ, so that a step follows content, not dates
+refresh_stamp = mkdir -p $(dir $(1)) && \
+    { echo "$(3)"; sha256sum $(2); } > $(1).new && \
+    { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
+
+# $(call run_steps,TARGETS,KEEP_GOING): each target in turn, with its time
+run_steps = passed=0; failed=0; \
+    for step in $(1); do \
+        start=$$(date +%s); \
+        if $(MAKE) --no-print-directory $$step; then \
+            passed=$$((passed + 1)); verdict=passed; \
+        else \
+            failed=$$((failed + 1)); verdict=FAILED; \
+        fi; \
+        echo "step $$step $$verdict in $$(($$(date +%s) - start)) s"; \
+        if [ $$failed -gt 0 ] && [ -z "$(2)" ]; then break; fi; \
+    done; \
+    echo "$$passed passed, $$failed failed"; \
+    test $$failed -eq 0
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+CI_STEPS := signoff-ci synth place check-place check-floorplan equiv-place early
+
+ci:
+	@$(call run_steps,$(CI_STEPS),)
+
+SIGNOFF_CI_OUT ?= build/signoff/ci
+
+signoff-ci:
+	signoff run signoff/cfu.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI_OUT)
 
 # ==============================================================================
 # Synthesis
@@ -31,27 +78,17 @@ all: synth
 
 synth: $(SYNTH_NET)
 
-# The file list and depth, rewritten only when they change
 SYNTH_INPUTS := $(SYNTH_DIR).inputs
 
 $(SYNTH_INPUTS): FORCE
-	mkdir -p $(dir $@)
-	echo "$(QUEUE_DEPTH) $(RTL_FILES)" | cmp -s - $@ || echo "$(QUEUE_DEPTH) $(RTL_FILES)" > $@
+	@$(call refresh_stamp,$@,$(RTL_FILES) constraints/cfu_func.sdc tools/synth.tcl,$(QUEUE_DEPTH) $(SYNTH_FLAVOURS))
 
-$(SYNTH_NET): $(SYNTH_INPUTS) $(RTL_FILES) constraints/cfu_func.sdc tools/synth.tcl
+$(SYNTH_NET): $(SYNTH_INPUTS)
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	echo $(QUEUE_DEPTH) > $(SYNTH_DIR)/queue_depth
 	$(call synth_run,$(SYNTH_DIR),$(QUEUE_DEPTH),$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	$(call synth_summary,$(SYNTH_DIR)/synth.log)
-
-# Constraints before routing, on the placed layout once there is one. On the
-# synthesized netlist the functional bound on scan_out finds no path, since
-# the chains are stitched only after placement.
-EARLY_INPUT ?= $(firstword $(wildcard $(LAYOUT_DIR)/4_place.def) $(SYNTH_NET))
-
-early: $(EARLY_INPUT)
-	signoff run signoff/cfu.toml --early $(EARLY_INPUT)
 
 # ==============================================================================
 # Simulation
@@ -71,46 +108,281 @@ model:
 	$(MAKE) -C model
 
 # ==============================================================================
+# Layout
+# ==============================================================================
+
+LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) NETLIST=$(abspath $(SYNTH_NET)) \
+    SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) \
+    CLOCK_OFFSETS=$(abspath $(OFFSET_SCHEDULE))
+
+# Stage scripts
+1_floorplan.script := flow/floorplan.tcl
+2_scan_swap.script := flow/scan_swap.tcl
+3_pdn.script       := flow/pdn.tcl
+4_place.script     := flow/place.tcl
+5_cts_trial.script := flow/cts_trial.tcl
+6_groute.script    := flow/groute.tcl
+7_cts.script       := flow/cts.tcl
+8_route.script     := flow/route.tcl
+9_eco.script       := flow/eco.tcl
+10_final.script    := flow/finish.tcl
+
+# Stage whose database each stage reads
+2_scan_swap.reads  := 1_floorplan
+3_pdn.reads        := 2_scan_swap
+4_place.reads      := 3_pdn
+5_cts_trial.reads  := 4_place
+6_groute.reads     := 5_cts_trial
+7_cts.reads        := 4_place
+8_route.reads      := 7_cts
+9_eco.reads        := 8_route
+10_final.reads     := 9_eco
+
+# Further files that a stage sources or reads
+CLOSING_FILES      := flow/closing.tcl $(SDC_SHIFT) $(OFFSET_SCHEDULE)
+4_place.extra      := flow/scan_stitch.tcl
+7_cts.extra        := $(CLOSING_FILES)
+8_route.extra      := $(CLOSING_FILES)
+9_eco.extra        := $(CLOSING_FILES)
+10_final.extra     := $(CLOSING_FILES)
+
+# Files that a stage writes beside its database and DEF
+4_place.products   := chains
+10_final.products  := v spef
+
+# The stages from clock tree synthesis on are wired once their scripts exist.
+STAGES        := 1_floorplan 2_scan_swap 3_pdn 4_place 5_cts_trial 6_groute
+LATER_STAGES  := 7_cts 8_route 9_eco 10_final
+LAYOUT_STAGES := $(STAGES) $(foreach stage,$(LATER_STAGES),$(if $(wildcard $($(stage).script)),$(stage)))
+
+stage_database = $(if $(1),$(LAYOUT_DIR)/$(1).odb)
+stage_inputs   = $(call stage_database,$($(1).reads)) $($(1).script) flow/settings.tcl \
+    flow/common.tcl $($(1).extra) $(SYNTH_NET) $(SDC_FUNC)
+
+define layout_stage
+$(LAYOUT_DIR)/$(1).inputs: FORCE $(call stage_database,$($(1).reads)) $(SYNTH_NET)
+	@$$(call refresh_stamp,$$@,$(call stage_inputs,$(1)))
+
+$(foreach suffix,odb def $($(1).products),$(LAYOUT_DIR)/$(1).$(suffix)) &: $(LAYOUT_DIR)/$(1).inputs
+	@echo "layout $(1): $($(1).script), log in $(LAYOUT_DIR)/$(1).log"
+	@$$(LAYOUT_ENV) $$(call pnr_run,$($(1).script),$(LAYOUT_DIR)/$(1).log) > /dev/null \
+	    || (tail -20 $(LAYOUT_DIR)/$(1).log; exit 1)
+endef
+
+define missing_stage
+$(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def:
+	@echo "FAIL: stage $(1) needs $($(1).script), which is not written yet"; exit 1
+endef
+
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+$(foreach stage,$(filter-out $(LAYOUT_STAGES),$(LATER_STAGES)),$(eval $(call missing_stage,$(stage))))
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+scan-swap: $(LAYOUT_DIR)/2_scan_swap.odb
+pdn:       $(LAYOUT_DIR)/3_pdn.odb
+place:     $(LAYOUT_DIR)/4_place.odb
+cts-trial: $(LAYOUT_DIR)/5_cts_trial.odb
+groute:    $(LAYOUT_DIR)/6_groute.odb
+cts:       $(LAYOUT_DIR)/7_cts.odb
+route:     $(LAYOUT_DIR)/8_route.odb
+eco:       $(LAYOUT_DIR)/9_eco.odb
+final:     $(LAYOUT_DIR)/10_final.odb
+
+# Netlist of a stage, and a copy without the ports that equivalence leaves out
+netlist_inputs = $(LAYOUT_DIR)/$(1).odb flow/write_netlist.tcl flow/settings.tcl flow/common.tcl
+
+define stage_netlist
+$(LAYOUT_DIR)/$(1).netlist.inputs: FORCE $(LAYOUT_DIR)/$(1).odb
+	@$$(call refresh_stamp,$$@,$(call netlist_inputs,$(1)),$$(EQUIV_REMOVED_PORTS))
+
+$(LAYOUT_DIR)/$(1).v $(LAYOUT_DIR)/$(1).function.v &: $(LAYOUT_DIR)/$(1).netlist.inputs
+	@echo "netlist of $(1): $(LAYOUT_DIR)/$(1).v"
+	@NETLIST_STAGE=$(1) REMOVED_PORTS="$$(EQUIV_REMOVED_PORTS)" $$(LAYOUT_ENV) \
+	    $$(call pnr_run,flow/write_netlist.tcl,$(LAYOUT_DIR)/$(1).netlist.log) > /dev/null \
+	    || (tail -20 $(LAYOUT_DIR)/$(1).netlist.log; exit 1)
+endef
+
+$(foreach stage,$(STAGES),$(eval $(call stage_netlist,$(stage))))
+
+netlist: $(LAYOUT_DIR)/4_place.v
+
+# ==============================================================================
+# Hand-off
+# ==============================================================================
+
+# The SRAMs have no GDS in the kit, so they stay as their LEF pins.
+GDS_LEFS        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+GDS_CELLS       := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_BLACK_BOXES := fakeram7_64x256 fakeregfile_128x64
+
+gds: $(LAYOUT_DIR)/final.gds
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/10_final.odb scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $(LAYOUT_DIR)/10_final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	    $(addprefix --black-box ,$(GDS_BLACK_BOXES)) --out $@ > $(LAYOUT_DIR)/gds.log 2>&1 \
+	    || (tail -20 $(LAYOUT_DIR)/gds.log; exit 1)
+
+# Abstract, timing models, netlist and constraints, one session a corner
+VIEWS_DIR    ?= build/views
+VIEW_CORNERS ?= SS FF
+
+views: $(LAYOUT_DIR)/10_final.odb flow/views.tcl
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(LAYOUT_ENV) \
+	        $(call pnr_run,flow/views.tcl,$(LAYOUT_DIR)/views_$$corner.log) > /dev/null \
+	        || { tail -20 $(LAYOUT_DIR)/views_$$corner.log; exit 1; }; \
+	done
+
+# ==============================================================================
 # Equivalence
 # ==============================================================================
 
 # The checker refuses links in its paths and inputs in its working folder, so
 # it runs in the real build folder with its inputs one level below.
-EQUIV_DIR = $(realpath build)/equiv
+EQUIV_DIR           ?= $(BUILD_REAL)/equiv
+EQUIV_PLACE_DIR     ?= $(BUILD_REAL)/equiv_place
+EQUIV_PLACE_NETLIST ?= $(LAYOUT_DIR)/4_place.function.v
+
+# The chains end on scan_out, which the RTL ties low, so the placed netlist is
+# compared without it.
+EQUIV_REMOVED_PORTS := scan_out
+
+# $(call equivalence,DIR,NETLIST,JOB,REMOVED_PORTS)
+define equivalence
+rm -rf $(1) && mkdir -p $(1)/in
+$(call reference_run,$(1)/in/ref.v,$$(cat $(SYNTH_DIR)/queue_depth),$(RTL_FILES),$(4)) \
+    > $(1)/reference.log 2>&1 || (tail -20 $(1)/reference.log; exit 1)
+cp $(2) $(1)/in/cfu.v
+cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+$(call equiv_job,$(1),$(3))
+$(call equiv_run,$(1)) || (tail -30 $(1)/equivalence.log; exit 1)
+tail -1 $(1)/equivalence.log
+endef
 
 equiv: $(SYNTH_NET)
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(call reference_run,$(EQUIV_DIR)/in/ref.v,$$(cat $(SYNTH_DIR)/queue_depth),$(RTL_FILES)) \
-	    > $(EQUIV_DIR)/reference.log 2>&1 || (tail -20 $(EQUIV_DIR)/reference.log; exit 1)
-	cp $(SYNTH_NET) $(EQUIV_DIR)/in/cfu.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	$(call equiv_job,$(EQUIV_DIR))
-	$(call equiv_run,$(EQUIV_DIR)) || (tail -30 $(EQUIV_DIR)/equivalence.log; exit 1)
-	tail -1 $(EQUIV_DIR)/equivalence.log
+	$(call equivalence,$(EQUIV_DIR),$(SYNTH_NET),,)
+
+equiv-place: $(EQUIV_PLACE_NETLIST) $(SYNTH_NET)
+	$(call equivalence,$(EQUIV_PLACE_DIR),$(EQUIV_PLACE_NETLIST),tools/equiv_place.yaml,$(EQUIV_REMOVED_PORTS))
 
 # ==============================================================================
-# Layout
+# Own checks
 # ==============================================================================
 
-floorplan: $(SYNTH_NET)
-	mkdir -p $(LAYOUT_DIR)
-	$(call pnr_run,flow/floorplan.tcl,$(LAYOUT_DIR)/floorplan.run.log)
+# Constraints, endpoints, macros and supplies of the placed design. The timer
+# only warns of SDC names that match nothing, so its log is searched for them.
+check-place: $(LAYOUT_DIR)/4_place.odb
+	@$(LAYOUT_ENV) $(call pnr_run,flow/check_place.tcl,$(LAYOUT_DIR)/check_place.log) > /dev/null; \
+	    status=$$?; \
+	    grep -E "^(FAIL|PASS)" $(LAYOUT_DIR)/check_place.log; \
+	    if $(call pnr_unmatched,$(LAYOUT_DIR)/check_place.log); then \
+	        echo "FAIL: constraints name objects that do not exist ($(SDC_FUNC))"; status=1; \
+	    fi; \
+	    exit $$status
 
-place: floorplan
-	$(call pnr_run,flow/place.tcl,$(LAYOUT_DIR)/place.run.log)
+# Outline, macros, pins, chains and routing layers against the floorplan
+check-floorplan: $(LAYOUT_DIR)/2_scan_swap.def $(LAYOUT_DIR)/4_place.def
+	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/2_scan_swap.def \
+	    --placed $(LAYOUT_DIR)/4_place.def > $(LAYOUT_DIR)/check_floorplan.log \
+	    || (grep -v "^pass" $(LAYOUT_DIR)/check_floorplan.log; exit 1)
+	tail -1 $(LAYOUT_DIR)/check_floorplan.log
 
-cts: place
-	$(call pnr_run,flow/cts.tcl,$(LAYOUT_DIR)/cts.run.log)
+# The kit models its cells in RVT only. The LVT and SLVT cells have the same
+# functions, so netlists are simulated with the RVT models under their names.
+CELL_DIR    := build/cells
+CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 
-route: cts
-	$(call pnr_run,flow/route.tcl,$(LAYOUT_DIR)/route.run.log)
+$(CELL_DIR)/done: $(CELL_MODELS)
+	test -n "$(CELL_MODELS)"
+	rm -rf $(CELL_DIR) && mkdir -p $(CELL_DIR)
+	for model in $(CELL_MODELS); do \
+	    name=$$(basename $$model .v); \
+	    cp $$model $(CELL_DIR)/$$name.v; \
+	    for flavour in L SL; do \
+	        sed -E 's/^(module [A-Za-z0-9_]+_ASAP7_75t_)R\b/\1'$$flavour'/' $$model \
+	            | awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' \
+	            > $(CELL_DIR)/$${name}_$$flavour.v; \
+	    done; \
+	done
+	touch $@
+
+# No control output may be unknown after reset, in the RTL or in the netlist.
+XCHECK_DIR     := build/xcheck
+XCHECK_BENCH   := tests/cases/xcheck/cfu_xcheck_tb.sv
+XCHECK_NETLIST ?= $(SYNTH_NET)
+
+xcheck: $(XCHECK_NETLIST) $(CELL_DIR)/done
+	mkdir -p $(XCHECK_DIR)
+	$(call sim_run,cfu_xcheck_tb,$(RTL_FILES) $(MODEL_FILES) $(XCHECK_BENCH),,1,1ns/1ps) \
+	    > $(XCHECK_DIR)/rtl.log 2>&1 || (tail -20 $(XCHECK_DIR)/rtl.log; exit 1)
+	grep -q "^XCHECK PASS" $(XCHECK_DIR)/rtl.log
+	$(call gate_sim_run,cfu_xcheck_tb,$(MODEL_FILES) $(XCHECK_NETLIST) $(XCHECK_BENCH)) \
+	    > $(XCHECK_DIR)/netlist.log 2>&1 || (tail -20 $(XCHECK_DIR)/netlist.log; exit 1)
+	grep -q "^XCHECK PASS" $(XCHECK_DIR)/netlist.log
+	grep -H "unknown samples" $(XCHECK_DIR)/rtl.log $(XCHECK_DIR)/netlist.log
+
+# Every chain of the placed layout shifts a pattern from scan_in to scan_out.
+SCAN_DIR     := build/scan
+SCAN_STAGE   ?= 4_place
+SCAN_NETLIST ?= $(LAYOUT_DIR)/$(SCAN_STAGE).v
+SCAN_CHAINS  := $(LAYOUT_DIR)/4_place.chains
+SCAN_BENCH   := tests/cases/scan/cfu_scan_tb.sv
+
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_DIR)/done
+	mkdir -p $(SCAN_DIR)
+	awk '!/^#/ {count[$$1]++} END {for (c = 0; c < 20; c++) printf "+length%d=%d ", c, count[c]}' \
+	    $(SCAN_CHAINS) > $(SCAN_DIR)/lengths
+	$(call gate_sim_run,cfu_scan_tb,$(MODEL_FILES) $(SCAN_NETLIST) $(SCAN_BENCH),$$(cat $(SCAN_DIR)/lengths)) \
+	    > $(SCAN_DIR)/shift.log 2>&1 || (grep -E "wrong|FAIL" $(SCAN_DIR)/shift.log | grep -v " 0 wrong"; exit 1)
+	grep -q "^SCAN PASS" $(SCAN_DIR)/shift.log
+	grep -c " 0 wrong" $(SCAN_DIR)/shift.log
+
+# Clock arrival at the registers and SRAM clock pins of the final layout
+OWN_DIR       := build/own
+CLOCK_CORNERS ?= SS FF
+CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(OWN_DIR)/clock_latency_$(corner).csv)
+
+$(OWN_DIR)/clock_latency_%.csv: $(LAYOUT_DIR)/10_final.odb scripts/clock_report.tcl
+	mkdir -p $(OWN_DIR)
+	CORNER=$* OUT=$(abspath $@) $(LAYOUT_ENV) \
+	    $(call pnr_run,scripts/clock_report.tcl,$(OWN_DIR)/clock_report_$*.log) > /dev/null \
+	    || (tail -20 $(OWN_DIR)/clock_report_$*.log; exit 1)
+
+# Insertion and offsets at the slow corner, skew at each, against the schedule
+CLOCK_CHECKS := check-insertion check-skew check-offsets
+
+$(CLOCK_CHECKS): check-%: $(CLOCK_REPORTS) scripts/check_clock.py $(OFFSET_SCHEDULE)
+	python3 scripts/check_clock.py $* $(addprefix --latency ,$(CLOCK_REPORTS)) --schedule $(OFFSET_SCHEDULE) \
+	    $(if $(filter offsets,$*),--achieved $(OWN_DIR)/clock_offsets_achieved.csv)
+
+# Hold-buffer area and SLVT share of the final layout
+CELL_CHECKS := check-hold-buffers check-slvt
+
+$(CELL_CHECKS): check-%: $(LAYOUT_DIR)/10_final.odb scripts/check_cells.py
+	python3 scripts/check_cells.py $(subst -,_,$*) --def $(LAYOUT_DIR)/10_final.def
+
+.PHONY: $(CLOCK_CHECKS) $(CELL_CHECKS)
 
 # ==============================================================================
 # Sign-off
 # ==============================================================================
 
-signoff-ci:
-	signoff run signoff/cfu.toml --only lock,design,bench
+# Constraints and taps of the placed layout
+EARLY_INPUT ?= $(LAYOUT_DIR)/4_place.def
+EARLY_OUT   ?= build/signoff/cfu.early
 
-signoff: route
-	signoff run signoff/cfu.toml
+early: $(EARLY_INPUT)
+	signoff run signoff/cfu.toml --early $(EARLY_INPUT) -j $(EARLY_JOBS) --out $(EARLY_OUT)
+
+OWN_CHECKS := check-place check-floorplan xcheck scan-sim $(CLOCK_CHECKS) $(CELL_CHECKS)
+
+# The whole chain to GDS, the sign-off command and the own checks, which all
+# run even where one fails
+signoff: final gds views
+	@$(call run_steps,signoff-run $(OWN_CHECKS),keep-going)
+
+signoff-run:
+	signoff run signoff/cfu.toml -j $(SIGNOFF_JOBS)
