@@ -1,0 +1,988 @@
+================================================================================
+Hulusi-CFU design plan
+================================================================================
+
+1 Design
+================================================================================
+
+The channel fan-out unit (CFU) sits on the HBM base die between one
+die-to-die (D2D) adapter and 12 channel controllers. Inbound flits carry read
+and write requests and write data. The unit steers each request to its
+channel's command port, holds each channel's write lines in the channel's own
+SRAM and streams them to the channel's write port, and packs the read lines
+that the channels return into outbound flits, together with the credits that
+the adapter needs. Configuration and status are reached through a
+request/acknowledge register port. What is seen at the ports and registers is
+given in the interface specification. This plan describes the structure
+behind it, the floorplan and clocking, and how the design is verified.
+
+The design is one flat level with top module ``cfu``, built in ASAP7. The
+datapath and all 16 macros run on clk_core at 1.125 GHz (889 ps). The
+register block runs on clk_reg at 50 MHz, asynchronous to clk_core, and scan
+shift runs every flip-flop on scan_clk at 100 MHz. The target size is about
+48,000 placed cells and 16 macros, set with the command-queue depth
+``QUEUE_DEPTH``, planned at 6 and allowed from 6 to 8. The 12 command queues
+hold 3,456 bits at depth 6. The first synthesis projects about 70,200 placed
+cells at depth 6, the smallest allowed, and that miss stands in the pending
+list (run 001).
+
+1.1 Data flow
+--------------------------------------------------------------------------------
+
+Inbound beats are registered at the west edge and decoded one slot a cycle.
+A three-stage spine carries each slot east along the strip. Each channel's
+tile takes its requests and its write-data slots from one spine stage. The
+requests go into the channel's command queue, whose head is the chN_cmd
+output register. The data slots are written into the channel's write buffer
+(one 64x256 macro holding 32 lines), from which the fill/drain arbiter reads
+complete lines into the write port.
+
+Read beats from the 12 read ports cross a two-lane return crossbar into the
+repack buffer at the centre of the strip (four 128x64 two-port macros
+holding 64 lines). The flit packer reads complete lines two slots per line
+into its output buffer at the west edge, and closes each outbound flit with a
+trailer of read tags and returned credits.
+
+The paths use the flow control in the next table.
+
+=================== ==========================================================
+Path                Flow control
+=================== ==========================================================
+inbound beats       valid/ready, ready from a flip-flop, two-entry skid,
+                    ready at 0 only in reset and during the configuration
+                    reload
+commands            QUEUE_DEPTH command credits per channel, returned when a
+                    request leaves on chN_cmd or a write is dropped as short
+write lines         32 line credits per channel, returned when a line's last
+                    beat leaves on chN_wr or a write is dropped as short
+read beats          chN_rd_ready from a flip-flop, two-entry skid per port
+outbound beats      valid/ready, four-entry output buffer whose entry 0 is
+                    the d2d_tx register, filled by reads issued only into
+                    room known from registered state
+write beats         valid/ready, two-entry output buffer per write port
+                    with the macro's output row held behind it, filled by
+                    row reads under the same rule
+=================== ==========================================================
+
+Every request that the decoder accepts has room in its queue, and every
+accepted write has a line in its buffer. A stalled channel therefore holds
+back only the adapter's traffic to that channel, and the inbound link never
+waits for a channel.
+
+2 Units
+================================================================================
+
+Each unit is one module in its own file. Macros, clock gates, clock
+multiplexers and synchronizers are instantiated only through the wrappers at
+the end of the table.
+
+=================== ==========================================================
+Module              Function
+=================== ==========================================================
+cfu_rx              rx register and skid, beat count, ``d2d_rx_ready``
+cfu_flit_decoder    slot map, request checks, credit counters, write-slot
+                    claims, drop counts
+cfu_wr_spine        three register stages carrying the decoded slot east
+cfu_cmd_xbar        per-channel selector that takes the channel's accepted
+                    requests of a slot from the spine tap, in order
+cfu_cmd_queue       QUEUE_DEPTH x 48-bit FIFO, up to four in and one out a
+                    cycle, head is the chN_cmd register, bypass when empty
+cfu_wbuf_arbiter    fill/drain arbiter of one write buffer
+cfu_wr_port         two-entry 128-bit output buffer on chN_wr, line-done
+                    event
+cfu_inbound         groups the above, sums the credit return events
+cfu_rd_port         two-entry skid on chN_rd, beat count, lane request
+cfu_ret_xbar        two lane arbiters with registered grants, AND-OR lane
+                    chains
+cfu_repack          64 line slots, free list, tag table, completion FIFO
+cfu_flit_packer     slot-pair assignment, pair tag registers, pending
+                    credits, trailer, four-entry output buffer
+cfu_outbound        groups the read ports, return crossbar, repack buffer
+                    and packer
+cfu_regs            register port and registers on clk_reg, crossings
+cfu_regs_core       core side of the register block: status counters,
+                    configuration copy, handshakes
+cfu_wbuf_ram        wrapper of ``fakeram7_64x256``
+cfu_repack_ram      wrapper of ``fakeregfile_128x64``
+cfu_clock_gate      integrated clock gate with scan enable
+cfu_clock_mux       functional or scan clock
+cfu_sync            two-flop synchronizer
+cfu_reset_sync      reset release synchronizer
+=================== ==========================================================
+
+3 Inbound path
+================================================================================
+
+3.1 Pipeline
+--------------------------------------------------------------------------------
+
+The inbound stages are listed in the next table. Edge 0 is the clock edge at
+which ``d2d_rx`` transfers the beat. Channels 0 to 3 and 6 to 9 are near
+channels. Channels 4, 5, 10 and 11 are far channels, whose tap is one stage
+later.
+
+===== ======================= ================================================
+Edge  Stage                   Action
+===== ======================= ================================================
+0     rx register             beat captured, no logic ahead of the flip-flops
+                              except the load enable
+1     decoder output register requests checked and credits taken, data slot
+                              matched to its claim
+2     spine stage 1           near channels see their data slots here (fill
+                              announce)
+3     spine stage 2           near channels' tap, fill grant registered, far
+                              channels' announce
+4     spine stage 3           near channels' command at the queue head, near
+                              channels' macro write, far channels' tap and
+                              fill grant
+5     .                       far channels' command at the queue head, far
+                              channels' macro write
+===== ======================= ================================================
+
+The stages are planned at about x = 40, 200 and 390 um. Placement puts each
+bit near its loads, so a stage spreads over part of the strip.
+
+3.2 Decoder
+--------------------------------------------------------------------------------
+
+On the header the decoder loads the slot map and derives from it the ordered
+list of data slots and, for every slot, the number of data slots before it.
+A claim is then index arithmetic on a claim pointer into that list, and no
+priority encoder is needed.
+
+Requests are checked in request order, each against the state left by the
+requests before it in the same slot. The checks and their outcomes are given
+in the next table.
+
+==== ================================= =======================================
+Step Check                             Outcome when it fails
+==== ================================= =======================================
+1    opcode 3, or channel 12 to 15     DROP_FORMAT, no credit taken
+2    command credit count of the       DROP_CREDIT, no credit taken
+     channel is 0, or line credit
+     count is 0 for a write
+3    a write finds two unclaimed data  DROP_SHORT, no credit taken from the
+     slots after its own slot          decoder's counts, the adapter's
+                                       command and line credits returned in
+                                       a trailer
+==== ================================= =======================================
+
+Only an accepted write claims data slots. The q-th accepted write of a slot
+claims the two list entries from the claim pointer on, and a data slot that
+no accepted write claims is dropped and counted in DROP_ORPHAN. A write
+dropped at step 1 or 2 therefore leaves its slots to the next accepted write
+of the flit, which takes the data that the adapter may have placed for the
+dropped one (section 12.4). An adapter that keeps the request format and the
+credit rule never meets this case. A DROP_FORMAT or DROP_CREDIT count marks
+a faulty adapter, and the link must then be reset.
+
+Because claims form one run in slot order and in write order, the two halves
+of one write reach their channel as half 0 then half 1, and the halves of
+different writes to one channel never interleave. The arbiter relies on this
+to keep a single fill pointer.
+
+The decoder keeps, per channel, a command credit counter (0 to QUEUE_DEPTH)
+and a line credit counter (0 to 32). The credits taken by a slot are held in
+a register for one cycle and subtracted then, which keeps the adders out of
+the decode path. The counters are incremented by the tiles' command-done and
+line-done events.
+
+3.3 Command path
+--------------------------------------------------------------------------------
+
+At each tile, ``cfu_cmd_xbar`` selects the accepted requests of its channel
+from the spine tap (up to four a slot) and compacts them in request order.
+``cfu_cmd_queue`` accepts all of them in one cycle and sends one a cycle. Its
+head entry is the chN_cmd output register, and a request that enters an
+empty queue is written straight into the head. The queue emits a command-done
+event on every chN_cmd transfer.
+
+3.4 Write path
+--------------------------------------------------------------------------------
+
+The write buffer is a circular FIFO of 32 lines, with line L in rows 2L and
+2L+1. A fill is announced one spine stage ahead of the tap, so the arbiter
+registers its decision and drives the macro's address, chip enable and write
+enable from flip-flops. The write data comes straight from the tap stage's
+flip-flops.
+
+The arbiter decides one macro access a cycle, from registered state only, in
+the priority order of the next table.
+
+======== ====================================== ==============================
+Priority Condition                              Access registered
+======== ====================================== ==============================
+1        a data slot of the channel in the      write of row
+         announce stage                         2 x fill_line + half
+2        a complete line is waiting and the     read of row drain_row
+         write port has room
+3        otherwise                              none
+======== ====================================== ==============================
+
+The arbiter's registers are listed in the next table.
+
+=============== ====== =========================================================
+Register        Bits   Use
+=============== ====== =========================================================
+fill_line       5      line being filled, advanced at the grant of half 1
+drain_row       6      next row to read, advanced at every read
+complete_lines  6      lines complete and not yet fully read, raised at the
+                       grant of a half 1 and lowered at the read of an odd row
+ram_ce, ram_we  2      registered access: none, write or read
+ram_addr        6      registered row
+row_read        1      a read registered at the last edge
+=============== ====== =========================================================
+
+A line counts as complete from the grant of its second half. Its first row
+can then be read in the next cycle while the second row is being written,
+and the second row is read no earlier than the cycle after. A fill needs no
+room check, because an accepted write always has a free line.
+
+The write port has two 128-bit entries, the head (the chN_wr register) and
+the next entry. The macro keeps the last row read on its output until the
+next read, so that row serves as storage behind the two entries. Two flags
+mark its low and high beats that have not yet moved into the entries. A row
+read is granted only when the beats in the entries, the beats still on the
+macro output and two for a read registered at the last edge add up to at
+most 2. When the new row reaches the macro output two edges later, every
+older beat has then left it. The decision never uses ``chN_wr_ready``, which
+only steers the entries. The write port relies on the macro holding its
+output through writes and idle cycles, as its wrapper specifies.
+
+The write timing is given in the next table, for a near channel whose data
+slot is transferred at edge 0 and whose line is read from edge r.
+
+====== ==========================================================================
+Edge   Action
+====== ==========================================================================
+2      slot in the announce stage
+3      fill registered, slot in the tap stage
+4      macro write
+r      read registered (after the line's second fill grant, with room)
+r + 1  macro read, row on the macro output
+r + 2  first beat in the head register
+r + 3  first beat transferred at the earliest, chN_wr_last on beat 3
+====== ==========================================================================
+
+The line credit is returned when the line's last beat is transferred, by
+which time both of its rows have been read.
+
+3.5 Credit returns
+--------------------------------------------------------------------------------
+
+Credits come back from three events: a request transferred on chN_cmd (one
+command credit), a line's last beat transferred on chN_wr (one line credit),
+and a write dropped as short (one of each). The decoder's counters take the
+first two straight from the tiles. ``cfu_inbound`` adds the short writes and
+registers the sums per channel as ``cmd_credit_return`` and
+``line_credit_return`` (0 to 5 a cycle), which feed the packer's pending
+counters one cycle later. The decoder thus counts every returned credit no
+later than the trailer can report it, so the adapter never holds a credit
+that the decoder lacks.
+
+The pending counters are 4 bits for command credits and 6 bits for line
+credits, per channel, and wrap. An adapter that keeps the credit rule never
+has more than QUEUE_DEPTH and 32 pending. An adapter that breaks it can
+drive them past their width with short writes, because a short write takes
+nothing from the decoder's counts (section 12.4). Its credit counts are then
+wrong in any case.
+
+4 Outbound path
+================================================================================
+
+4.1 Pipeline
+--------------------------------------------------------------------------------
+
+The outbound stages are listed in the next table. Edge 0 is the clock edge
+at which chN_rd transfers the line's last beat (beat 3).
+
+===== ==========================================================================
+Edge  Action
+===== ==========================================================================
+0     beat 3 in the read port skid, lane 1 requested
+1     lane grant registered, line marked complete and entered in the
+      completion FIFO
+2     beat 3 in lane 1's repack write register, port pops the beat, packer
+      assigns the line to the slot pair starting at this position (0, 2 or
+      4), copies its tag into the pair register and registers the read of
+      row 2L
+3     macro write of row 2L+1 and macro read of row 2L
+4     first slot in the output buffer, macro read of row 2L+1
+5     first beat transferred, or at 6 where the free pair starts one beat
+      later
+===== ==========================================================================
+
+The read of row 2L at edge 3 never overtakes a write, because beats 0 and 1
+were written earlier and beat 3 is written to row 2L+1 at the same edge. Row
+2L+1 is read at edge 4, after both of its beats are written.
+
+4.2 Read ports and return crossbar
+--------------------------------------------------------------------------------
+
+Each read port has a two-entry skid loaded straight from the pins.
+``chN_rd_ready`` is a flip-flop that is 1 only while both entries can still
+be filled, so no beat is lost. The port counts beats 0 to 3 and requests its
+oldest beat that is not yet granted, on lane (beat mod 2) with priority
+(beat div 2). A port's beats are therefore granted in order. During the
+cycle after a grant the port already requests its next beat, so a port can
+move one beat a cycle.
+
+Each lane grants the highest requesting beat number first (beat 2 before 0
+on lane 0, beat 3 before 1 on lane 1), and round-robin among equal beats.
+Lane 0 grants no beat 0 while no line slot is free. The grants are one-hot
+registers. The lane data is the OR over the ports of the grant and the
+port's head beat, built as a chain along the strip that every tile merges
+into.
+
+4.3 Repack buffer
+--------------------------------------------------------------------------------
+
+A line slot L occupies rows 2L and 2L+1 of all four macros. Lane 0 writes
+macros 0 and 1 (bits 127:0 of a row) and lane 1 writes macros 2 and 3. The
+lane grant of a beat 0 takes a slot from the free list (a 64-entry FIFO,
+full after reset) and writes the tag into the tag table. Each channel keeps
+its current slot for beats 1 to 3. The grant of beat 3 puts the slot into
+the completion FIFO. A slot is freed when its second row is read.
+
+4.4 Flit packer
+--------------------------------------------------------------------------------
+
+The packer makes one beat decision a cycle while its output buffer has room.
+Positions 0, 2 and 4 start a slot pair. There it takes the oldest complete
+line, copies the line's tag into the pair's tag register and reads row 2L.
+Positions 1, 3 and 5 read row 2L+1 and free the slot. Position 6 is zero.
+Position 7 is the trailer, built from the three pair registers and a
+snapshot of the pending credits, which are then subtracted. A slot can be
+reused while the flit is still in progress, so the trailer never reads the
+tag table.
+
+A flit starts when a line is complete, or when credits have waited
+CREDIT_WAIT cycles. The output buffer has four entries. Entry 0 is the
+``d2d_tx_data`` and ``d2d_tx_valid`` register, and ``d2d_tx_ready`` only
+steers the buffer's advance. A decision is made only when the held entries
+plus the reads in flight leave a free entry, counted from registers.
+
+5 Latency and throughput
+================================================================================
+
+5.1 Command latency
+--------------------------------------------------------------------------------
+
+A request in a slot transferred at edge 0 is decoded at edge 1 and reaches
+spine stage 2 at edge 3. A near channel's queue, when empty, loads it into
+the head at edge 4, so ``chN_cmd_valid`` is 1 after edge 4. A far channel
+takes it from stage 3 at edge 4 and shows it after edge 5. Both meet the
+budget of 5 cycles.
+
+5.2 Read latency
+--------------------------------------------------------------------------------
+
+By section 4.1 the line's first beat is transferred at edge 5 when a slot
+pair starts with the packer's decision at edge 2, and at edge 6 when the free
+pair starts one edge later. The budget of 6 cycles thus holds for a line that
+meets no other channel's beats on the lanes and finds the port idle or a free
+pair, with ``d2d_tx_ready`` at 1. These are the conditions of the interface
+specification, section 5.2. The four-entry output buffer of section 5.3 is
+needed here too, since a flit in progress keeps two reads in flight.
+
+5.3 Outbound rate and output buffer size
+--------------------------------------------------------------------------------
+
+A read is registered at edge k, the macro reads at k+1, and the buffer loads
+at k+2. When the decision for edge k+1 is made, two reads are therefore in
+flight at full rate, and the held entries include entry 0, which must be
+valid in every cycle. The new read needs a free entry when it lands, even if
+no beat leaves in between. With N entries a decision is possible when
+held + in flight + 1 <= N, and full rate needs 1 + 2 + 1 = 4 entries. The
+rates for other sizes, with ``d2d_tx_ready`` held at 1, are given below.
+
+======== ===================== ==================================
+Entries  Beats per cycle       Cycles per 8-beat flit
+======== ===================== ==================================
+2        1/2                   16
+3        3/4                   about 10.7
+4        1                     8
+======== ===================== ==================================
+
+Beats 6 and 7 need no macro read but keep their place in the same pipeline,
+so they do not change the figures.
+
+5.4 Write port rate
+--------------------------------------------------------------------------------
+
+With ``chN_wr_ready`` at 1 the room rule of section 3.4 lets a row be read
+every 2.5 cycles on average, which gives 4 beats in 5 cycles, one line per 5
+cycles per channel. The 12 ports together can carry 19.2 lines per 8 cycles,
+against the 3 that a full inbound stream of writes brings. A single channel
+that receives every write is held to 1.6 lines per 8 cycles, and its credits
+then slow the adapter down.
+
+5.5 Credit return bound
+--------------------------------------------------------------------------------
+
+An event at edge e reaches the return register at e+1 and the pending
+counter at e+2. At worst a flit in progress must end first (8 cycles), the
+credits then wait CREDIT_WAIT cycles, the new flit's trailer decision comes 8
+cycles after it starts, and the trailer is transferred 3 cycles after its
+decision. That is CREDIT_WAIT + 21 cycles, within the CREDIT_WAIT + 24 of the
+interface specification, section 4.3.
+
+6 Clocks, resets and modes
+================================================================================
+
+6.1 Clocks
+--------------------------------------------------------------------------------
+
+Both functional roots pass through ``cfu_clock_mux``, which selects scan_clk
+while ``scan_mode`` is 1. The clocks are listed in the next table.
+
+========== ======== ======================= ==================================
+Clock      Period   Source                  Domain
+========== ======== ======================= ==================================
+clk_core   889 ps   die PLL                 datapath, all 16 macros
+clk_reg    20 ns    configuration           ``cfu_regs``
+                    controller,
+                    asynchronous
+scan_clk   10 ns    tester, shift only      every flip-flop
+========== ======== ======================= ==================================
+
+Register banks of 32 bits or more that share an enable are gated through
+``cfu_clock_gate``, an ICG sized for its bank whose scan enable comes from
+``scan_en``. A gated bank holds data and has no reset value. Where a gated
+bank needs one, its gate enable includes the reset.
+
+6.2 Resets
+--------------------------------------------------------------------------------
+
+Each reset is asserted asynchronously and released through
+``cfu_reset_sync``. Functional flip-flops use the released reset
+synchronously, because ASAP7 scan flip-flops have no asynchronous reset. The
+synchronizers' own flip-flops have a scan multiplexer, and their outputs are
+held inactive while ``scan_mode`` is 1.
+
+The core reset is the reset of the whole clk_core link, taken by the adapter
+and the controllers too, so framing, credits and beat counts restart on both
+sides together. It empties every queue, buffer and pipeline, restores the
+credits and clears the core counters. The register reset restores the
+register defaults while the core goes on running.
+
+6.3 Crossings
+--------------------------------------------------------------------------------
+
+Configuration crosses into the core as a held copy, loaded on a synchronized
+update toggle. The register block sends its whole configuration again after
+its own reset. After a core reset the core asks for a reload and keeps
+``d2d_rx_ready`` at 0 until it is done. Status and core register reads cross
+by a four-phase handshake through ``cfu_sync``. Every handshake returns to
+idle when either domain is reset, and a read of a core register while the
+core is in reset returns 0 at once.
+
+6.4 Modes
+--------------------------------------------------------------------------------
+
+Two modes are signed off. In ``func``, ``scan_mode`` and ``scan_en`` are 0.
+In ``shift``, both are 1 and only scan_clk runs. Capture is not a signed-off
+mode. The scan flip-flops replace the functional ones after the floorplan,
+and the 20 chains are stitched by location after placement, with lengths
+that differ by at most one flip-flop (779 or 780 in run 002).
+
+7 Floorplan
+================================================================================
+
+7.1 Outline
+--------------------------------------------------------------------------------
+
+The core is a 4:1 strip at 52% starting utilization. Its area is the
+standard-cell area after scan insertion plus 19,797 um2 of macros, divided
+by 0.52. The macros are 12 x 33.25 x 46.8 um and 4 x 8.36 x 33.6 um. The row
+count is kept at 4 modulo 8, so that the top edge falls on the M4 grid and
+the macros flush with either edge have their pins on tracks. The sizes
+follow in the next table. The cell area comes from the first synthesis (see
+runs), with the scan flip-flops' extra area added, and the outline is frozen
+at RTL freeze.
+
+=============================== ========================== ====================
+Size                            Derivation                 First synthesis
+=============================== ========================== ====================
+cells                           synthesis + scan swap      8,722 + 1,136 um2
+core area A                     (cells + 19,797) / 0.52    57,028 um2
+height H                        sqrt(A / 4), 444 rows      119.880 um
+width W                         A / H, on the site grid    475.686 um
+tile length                     W / 6                      79.3 um
+band between macro rows         H - 2 x 46.8               26.3 um
+growth per 1,000 um2 of cells   width                      +8.1 um
+=============================== ========================== ====================
+
+7.2 Arrangement
+--------------------------------------------------------------------------------
+
+The arrangement follows the data flow from west to east.
+
+::
+
+   north       ch0        ch1        ch2       ch3        ch4        ch5
+         +----------------------------------------------------------------+
+  d2d_rx |     [WB0][WB1]      [WB2]         [RP]  [WB3]     [WB4][WB5]   | reg_*
+         | rx S1 ================ S2 ====== lanes ===== S3 ========>      | scan_*
+  d2d_tx | tx <==== outbound read ==== packer <======== lanes 0, 1 ===    | clk_*
+         |     [WB6][WB7]      [WB8]         [RP]  [WB9]     [WB10][WB11] | rst_*
+         +----------------------------------------------------------------+
+   south       ch6        ch7        ch8       ch9        ch10       ch11
+
+Each channel has a tile one sixth of the strip long on its own edge, with
+its write-buffer macro (WB) flush with that edge and its port registers
+near its pins. The macros of channels 2, 3, 8 and 9 stand at the ends of
+their tiles away from the centre line, which leaves a centre column about
+88 um wide. There the four repack macros (RP) form two back-to-back pairs,
+above and below a 10.8 um lane channel on the centre line that the spine
+and the return lanes cross. The rx register, decoder and output buffer are
+at the west edge, and the register block with its synchronizers at the east
+edge.
+
+7.3 Macro placement
+--------------------------------------------------------------------------------
+
+Each write-buffer macro stands 2.16 um inside the end of its sixth, with its
+pin edge (the LEF's left edge, M4) turned to the rest of the sixth. The
+positions from the first floorplan are given in the next table.
+
+========= ===================== ============ ==================================
+Macro     Place in its sixth    x (um)       Orientation, north and south
+========= ===================== ============ ==================================
+WB0, WB6  east end              44.928       R0 and MX, pins west
+WB1, WB7  west end              82.512       MY and R180, pins east
+WB2, WB8  west end              161.784      MY and R180, pins east
+WB3, WB9  east end              282.798      R0 and MX, pins west
+WB4, WB10 east end              362.070      R0 and MX, pins west
+WB5, WB11 west end              399.654      MY and R180, pins east
+RP0, RP2  centre, west column   230.590      R0 and MX, pins west
+RP1, RP3  centre, east column   238.950      MY and R180, pins east
+========= ===================== ============ ==================================
+
+The north write buffers sit at y = 74.160 and the south ones at 1.080, flush
+with the core edges. The north repack pair sits at y = 66.444 and the south
+pair at 22.044. Every macro has a placement keep-out of 2.16 um east and
+west and 1.08 um north and south. The gaps between WB0 and WB1 and between
+WB4 and WB5 (4.3 um) are closed by hard blockages. Soft blockages keep
+global placement out of the band between each pair of write buffers and out
+of the lane channel, since these are the only ways along the strip below
+M5.
+
+7.4 Pins
+--------------------------------------------------------------------------------
+
+The pins are placed as in the next table, each group spread evenly over its
+stretch on tracks of two layers in turn.
+
+=============================== ====== ====== ======================================
+Group                           Edge   Pins   Stretch and order
+=============================== ====== ====== ======================================
+d2d_rx_*, then d2d_tx_*         west   516    5.4 to 116.6 um, inbound to the
+                                              north, bits in ascending order
+chN_cmd_*, chN_wr_*, chN_rd_*   N, S   319    the logic side of the channel's
+                                              sixth, about 42 um, in the order
+                                              written out for the controllers
+reg_*, clk_*, rst_*, scan_*     east   122    5.4 to 116.6 um, scan chains 0 to 9
+                                              north of the centre and 10 to 19
+                                              south, clk_core near the centre
+=============================== ====== ====== ======================================
+
+Channels 0 to 5 are on the north edge and 6 to 11 on the south edge, each
+set from west to east, and the pin count of a channel is given. Pins are on
+M4 and M6 on the west and east edges and on M5 and M7 on the north and
+south edges, with 4.32 um kept free at each corner. Signals route on M2 to
+M7.
+
+7.5 Routing along the strip
+--------------------------------------------------------------------------------
+
+M5 and M7 run north to south, so over the macros only M6 runs along the
+strip, with about 731 tracks over each macro row. The band between the macro
+rows adds about 550 M4 and 410 M6 tracks. The east-west signals at a cut
+west of the centre are the spine (about 300), the two return lanes (about
+290) and the 256-bit outbound read path, about 850 in all, and east of the
+centre about 600. They fit in the M6 tracks over the macros that the power
+straps leave and the band, with the lanes and the spine on M6 over the
+macros and on M4 and M6 in the band. The lane channel between the repack
+pairs is the most crowded place, and global route shows no overflow there
+(run 004).
+
+8 Power grid
+================================================================================
+
+8.1 Structure
+--------------------------------------------------------------------------------
+
+The die grid feeds the block from above through its M9 straps, which are
+the block's supply pins. The layers of the grid are listed in the next
+table.
+
+====== =========== ======== ========= ===========================================
+Layer  Direction   Width    Pitch     Use
+====== =========== ======== ========= ===========================================
+M1, M2 horizontal  0.018    0.54      rails on the row boundaries
+M5     vertical    0.12     5.4       straps over the cells, and over the
+                                      write-buffer macros' M4 supply stripes
+M5     vertical    0.12     2.7       over the repack macros' M4 stripes
+M6     horizontal  0.288    5.4       straps over the whole core
+M7     vertical    0.544    21.6      straps over the whole core
+M8     horizontal  1.6      21.6      top straps
+M9     vertical    1.6      21.6      top straps and supply pins
+====== =========== ======== ========= ===========================================
+
+Widths and pitches are in um, and the pitch is that of one net's straps. The
+vias between M6 and M7 and between M8 and M9 are set to the cut pitch that
+the rule deck requires (0.078 and 0.114 um). Well taps stand every 25 um.
+
+8.2 Static drop
+--------------------------------------------------------------------------------
+
+The limit is 3% of 0.63 V, 18.9 mV on each rail. The macros draw 7.9 mA
+(write buffer) and 4.8 mA (repack) each, 114 mA in all. The cells are taken
+at an allowance of 100 mW until the workload run's activity gives their
+figure, which is 4.3 uA/um2 over the 37,200 um2 outside the macros. Each
+segment carries a load spread along it and is fed at both ends, so its drop
+is j R L^2 / 8. The terms on one rail are given in the next table, with the
+via cut counts assumed.
+
+=================================== =========================== ==========
+Segment                             Load and resistance         Drop (mV)
+=================================== =========================== ==========
+M1 and M2 rails, 5.4 um spans       2.3 uA/um, 27.9 ohm/um      0.23
+V2 to V4 at each rail crossing      12 uA, 46 ohm, 2 cuts       0.29
+M5 straps, 5.4 um spans             23 uA/um, 3.9 ohm/um        0.32
+V5 at each M5 and M6 crossing       124 uA, 12 ohm, 4 cuts      0.37
+M6 straps, 21.6 um spans            23 uA/um, 1.3 ohm/um        1.77
+V6 at each M6 and M7 crossing       500 uA, 8.2 ohm, 4 cuts     1.02
+M7 straps, 21.6 um spans            92 uA/um, 0.74 ohm/um       3.96
+V7 at each M7 and M8 crossing       2.0 mA, 8.2 ohm, 8 cuts     2.04
+M8 straps, 21.6 um spans            92 uA/um, 0.25 ohm/um       1.34
+V8 at each M8 and M9 crossing       2.0 mA, 6.3 ohm, 16 cuts    0.78
+total                               .                           12.1
+=================================== =========================== ==========
+
+M8 and M9 are taken at no more than M7's 0.40 ohm per square. The write
+buffers draw 5.1 uA/um2, close to the cells. The repack macros draw 17
+uA/um2, four times as much, over a small area, so the centre column is the
+likely worst place. If the sign-off IR analysis with the workload's
+activity finds it over the limit, the M6 and M7 pitch is halved over that
+column.
+
+9 Clock tree
+================================================================================
+
+9.1 Structure and insertion budget
+--------------------------------------------------------------------------------
+
+The clk_core tree is rooted at the east pin, where ``cfu_clock_mux`` stands
+locked beside the port as an SLVT cell. The farthest flip-flops, the D2D
+port registers, are about 470 um away. The tree is built by the clock-tree
+builder from the placed design, with SLVT buffers, its wires on M5 to M7,
+and double width and spacing on every clock net that drives only buffers,
+which halves the resistance of the levels that span the strip. Each clock
+gate is sized for its bank. A hand-placed trunk was tried and came out later
+and less even (run 003). The insertion delay at the far end is budgeted in
+the next table, at SS.
+
+=============================================== ===========
+Segment                                         Budget (ps)
+=============================================== ===========
+clk_core pin and ``cfu_clock_mux``              35
+upper levels to the west end                    150
+branch to the bank's clock gate                 45
+``cfu_clock_gate``                              50
+leaf buffer and wires to the flip-flops         40
+total at the far end                            320
+margin to the 350 ps limit                      30
+=============================================== ===========
+
+The routed tree reaches the unoffset registers at 314.7 ps at the latest,
+with a spread of 32.5 ps (run 004). All flip-flops without a planned offset
+must lie within 80 ps. The port registers have zero offset and are balanced
+within 40 ps of their mean at SS and at FF, inside the 44 ps (5% of the
+period) that sign-off allows.
+
+9.2 Offset schedule
+--------------------------------------------------------------------------------
+
+The SRAM clock pins are the only planned offsets, listed in the next table.
+Each hangs on a tap of its own with a buffer beside the pin, picked for its
+offset.
+
+================== ====== ======== ========== ===================================
+Pins               Count  Offset   Tolerance  Path served
+================== ====== ======== ========== ===================================
+write buffers clk  12     -30 ps   20 ps      hold at the macro inputs (address,
+                                              enables, write data from the
+                                              spine tap), and the row read into
+                                              the write port
+repack wclk        4      -50 ps   20 ps      hold at the repack write inputs
+                                              from the lane write registers
+repack rclk        4      -50 ps   20 ps      slot read across the strip into
+                                              the outbound output buffer
+================== ====== ======== ========== ===================================
+
+The offsets follow from hold at FF. A macro input needs 50 ps of hold plus
+8 ps of uncertainty. Its driving flip-flop gives about 20 ps of clock to
+output and the wire at least 5 ps, which leaves 33 ps to cover. A leaf-level
+tap gives about 30 ps, and only the repack macros at the centre reach an
+upper-level net within 20 um, so the schedule asks for no more than that.
+Hold buffers cover the rest (33 of them at SRAM inputs in run 003). The
+macro inputs lose the offset from their setup slack, and the read paths,
+which carry a 240 ps derated clock to output, gain it. Every offset is
+within 120 ps of nominal and must be met within 20 ps after routing at SS.
+The routed layout meets each within 10.2 ps (run 004).
+
+9.3 Other clocks
+--------------------------------------------------------------------------------
+
+clk_reg drives only the register block at the east edge. In shift mode
+scan_clk drives both trees through the two clock multiplexers, and a chain
+of delay buffers at the clk_reg root brings that tree to within 20 ps of the
+clk_core mean, so paths between the trees need no hold padding. The chains
+are stitched by location, with one lockup latch where chain 19 passes from
+clk_core to clk_reg flip-flops, and ``scan_en`` has its own buffer tree.
+
+10 Budgets
+================================================================================
+
+The targets that govern the implementation are gathered in the next table.
+Those that the sign-off command does not measure are checked by the
+project's own scripts.
+
+=================== ============================================ ===============
+Item                Target                                       Checked by
+=================== ============================================ ===============
+timing              setup at SS 0.63 V 100 C, hold at SS and FF, sign-off
+                    889 ps, 27 ps setup and 8 ps hold
+                    uncertainty, 5% OCV, 10% on typical-only
+                    SRAM views
+SRAM read           218 ps clock to output typical, 240 ps       sign-off
+                    derated, setup 55 ps derated
+port budgets        D2D 400 ps, channels 320 ps, register port   sign-off
+                    10 ns of external delay, against the mean
+                    clock arrival
+clk_core insertion  at most 350 ps at unoffset flip-flops at     own script
+                    SS, 320 ps at the trial tree
+skew                80 ps among unoffset flip-flops, port        own script and
+                    registers within 40 ps of their mean         sign-off
+planned offsets     the schedule of section 9.2, each met        own script
+                    within 20 ps after routing at SS
+hold buffers        under 10% of standard-cell area              own script
+SLVT cells          at most 35% of cells                         own script
+static IR drop      3% of each rail                              sign-off
+size                about 48,000 placed cells and 16 macros,     first synthesis
+                    QUEUE_DEPTH set on the count projected to    and first
+                    placement                                    routed layout
+scan                20 chains within one flip-flop of each       own script
+                    other, shift simulation through each
+throughput          one flit per 8 cycles each way, 3 write and  bench figures
+                    3 read lines per 8 cycles
+latency             command 5 cycles, read 6 cycles              bench figures
+=================== ============================================ ===============
+
+11 Verification
+================================================================================
+
+11.1 Testbench runs
+--------------------------------------------------------------------------------
+
+The specification comes first, then a transaction-level reference model in
+SystemVerilog that the testbench uses as its scoreboard. The self-checking
+testbench is written from the interface specification by someone other than
+the RTL's author. Its models of the adapter and the controllers reset with
+the unit. The runs are listed in the next table.
+
+============== ================================================================
+Run            What it drives and checks
+============== ================================================================
+workload       sustained full-rate traffic to all 12 channels, the throughput
+               and latency figures, and the activity for power
+random         random mixed traffic, with random idle cycles on every port
+latency        the qualifying requests and lines of the interface
+               specification, section 5.2
+core_reset     core resets in mid-traffic, some of one to four edges, with an
+               inbound beat and a register access in the first cycle after
+               release
+reg_reset      a register reset in mid-traffic and in mid-access, with the
+               configuration read back and the core checked against it
+malformed      every drop case of the interface specification, section 3.5,
+               and the cases of section 11.2
+backpressure   random ``d2d_tx_ready``, ``chN_wr_ready`` and
+               ``chN_cmd_ready``, with long stalls on single ports
+cmd_hold       controllers that hold ``chN_cmd_ready`` at 0 until the head
+               write's line has arrived, while the other channels run
+registers      every register, the handshake, writes to read-only and
+               unlisted addresses, CREDIT_WAIT
+repack_full    every line slot filled while ``d2d_tx_ready`` is held at 0,
+               then slots reused while flits are in progress, every tag
+               checked
+============== ================================================================
+
+11.2 Cases from the models
+--------------------------------------------------------------------------------
+
+Each counterexample that the protocol models found (section 12.4) is a case
+of the malformed run.
+
+1. A write dropped for its credits ahead of an accepted write in one flit.
+   The adapter model uses up channel 2's command credits, holds its
+   controller's ``chN_cmd_ready`` at 0, and sends a header with a write to
+   channel 2 in position 0 and a write to channel 4 in position 1, with
+   slots 1 to 4 as data slots and its data for the first write in slots 1
+   and 2. Channel 4's line must carry slots 1 and 2, with DROP_CREDIT
+   counting 1 and DROP_ORPHAN 2. The same flit with a write to channel 13 in
+   position 0 must count in DROP_FORMAT instead.
+
+2. Short writes beyond the credits. One flit of seven command slots carries
+   32 writes to channel 5 and no data slot, with CREDIT_WAIT at 255.
+   DROP_SHORT must count 32, and the next trailer must return 0 command
+   credits (32 modulo 16) and 32 line credits for channel 5.
+
+The arbiter model found no counterexample. The backpressure run must still
+hold ``chN_wr_ready`` at 0 while a row waits on the macro output behind two
+full entries, and send a data slot for one channel in every slot of a flit
+while that channel has a complete line and room, so that fills take every
+cycle from a waiting read.
+
+11.3 Own scripts and sign-off
+--------------------------------------------------------------------------------
+
+Short scripts of the project cover the targets that sign-off does not
+measure: a scan shift simulation through every chain, a four-state
+simulation in which no control output is unknown after reset, the
+insertion delay, skew, offset schedule, hold-buffer share, SLVT share and
+placed-cell count, and a check of the placed design and the flow settings
+against the floorplan (utilization, keep-outs, pin sides, macro orientation,
+chains, routing layers). The design is flat, so no timing across a hierarchy
+is needed.
+
+Sign-off is the installed sign-off command with the locked limits in
+``signoff/cfu.limits.toml``, on the routed layout, in both modes, at SS, TT
+and FF.
+
+12 Protocol models
+================================================================================
+
+12.1 Models
+--------------------------------------------------------------------------------
+
+The credit and ordering protocol and the fill/drain arbiter with its write
+port are checked in Murphi at the smallest size at which requests collide.
+``make model`` generates each checker with Rumur, compiles it and runs it on
+four threads, outside CI. A run fails on any error or after five minutes.
+The models are listed in the next table.
+
+================== ======================================= ============ ========
+Model              Scope and size                          States       Time
+================== ======================================= ============ ========
+cfu_credit         adapter, decoder, command queues,       3.2 million  about
+                   write buffers, write ports, trailers,                60 s
+                   controllers. 2 channels, 2 command
+                   credits, 2 lines, a header with two
+                   request positions and 3 slots of one
+                   request each
+cfu_wbuf_arbiter   one channel's spine announce and tap,   336          1 s
+                   arbiter, macro rows and output, write
+                   port entries and controller, cycle by
+                   cycle, 2 lines
+================== ======================================= ============ ========
+
+12.2 Checks
+--------------------------------------------------------------------------------
+
+The message model checks that every write line reaches its controller with
+the data that the adapter placed for that write command and in write order,
+that commands reach each controller in decode order, that no queue, buffer
+or controller overflows, that the decoder's counts equal the free queue
+entries and lines, that the adapter's count plus the pending credits equals
+the decoder's, and that no request within the adapter's credits is dropped.
+A message that a state does not expect (a second half without a first, a
+fill into a full buffer) is an error. It also checks that between flits the
+unit can always take a step while it holds work. Every such step lowers
+twice the held requests and lines plus the pending credits, so the unit
+drains once the adapter stops. One start state has an adapter that keeps
+the credit rule, and the other an adapter that ignores its credits on
+channel 1. A controller may hold ``chN_cmd_ready`` until the write line of
+its head command has arrived, as channel 0's does in the model.
+
+The arbiter model follows the RTL's registers and the write port's entry
+logic. It checks that no beat is lost, repeated or reordered, that
+chN_wr_last comes with beat 3, that a row read never replaces beats still on
+the macro output, that a read never finds a row not yet written, that a fill
+never overwrites a row not yet read, that line credits are conserved, and
+that from every state the arbiter can drain.
+
+Every check was seen to fail on a deliberately broken copy of its model, for
+example a room rule that leaves out the read in flight or allows three
+beats, a read that wins over an announced fill, and a controller that waits
+for the command before taking the line while also waiting for the line
+before taking the command.
+
+12.3 Decisions
+--------------------------------------------------------------------------------
+
+The following had to be decided to write the models, and holds for the RTL.
+
+* Only an accepted write claims data slots, and a short write takes no
+  credit from the decoder's counts, as in section 3.2.
+* The decoder counts a returned credit no later than the pending count, and
+  the pending counts wrap, as in section 3.5.
+* The controllers pair write commands and write lines in order. A controller
+  may hold one of them until the other has arrived, but never both.
+* The arbiter's room rule uses registered state only, counting the beats on
+  the macro output and a read in flight, so ``chN_wr_ready`` never reaches
+  the macro's enable.
+* A fill needs no room check, and a line is complete at the grant of its
+  second half.
+* The macro holds its output row until its next read, as its wrapper
+  specifies.
+
+12.4 Counterexamples
+--------------------------------------------------------------------------------
+
+Three counterexamples were found, all in the message model and all with an
+adapter that breaks a rule of the interface specification.
+
+With the adapter ignoring its credits on channel 1, a header carried a read
+and then a write to channel 1, with slots 2 and 3 as data slots, and the
+write was dropped for its command credit. A command left channel 1's queue
+before slot 1, and a write to channel 1 in slot 1 was accepted. It claimed
+slots 2 and 3 and took the dropped write's data. With an adapter that
+places data for a write to channel 13, a header holding that write and then
+a write to channel 1, with slots 1 and 2 as data slots, gave the same
+result. The rule that only an accepted write claims slots is kept, as the
+interface specification states it. An adapter that keeps the format and
+the credit rule never meets the case, and DROP_FORMAT and DROP_CREDIT mark
+one that does not. The model's adapter places no data for a write to
+channels 12 to 15, and the run that ignores credits carries no write
+numbers on channel 1, so that its pairing is checked by channel and half
+only. The malformed run covers the case (section 11.2).
+
+With the adapter ignoring its credits, two short writes in the header and
+one in the next slot, all to channel 1, raised the pending command count
+above the queue depth, since a short write takes nothing from the decoder's
+counts. The counters keep their width and wrap, which only such an adapter
+can reach, and section 3.5 says so.
+
+12.5 What the models leave out
+--------------------------------------------------------------------------------
+
+The message model moves whole requests, slots and lines. It leaves out beat
+timing, the spine, the four-wide queue entry (requests enter one at a time),
+CREDIT_WAIT, the return register (a returned credit is counted in the step
+that frees it), trailers in flight (a trailer reaches the adapter in one
+step), reads to invalid channels and the reserved opcode (they touch only a
+counter), the drop counters, and resets. Its flit is a header with two
+request positions and three slots of one request, and its pending counts
+wrap at 2 bits. In the run where the adapter ignores the credits of
+channel 1, nothing is sent to channel 0.
+
+The arbiter model covers one near channel with two lines and ghost line
+numbers in place of data. It leaves out resets, the far channels' timing
+(the same structure one stage later) and the gap that a header beat leaves
+every eight beats. It returns a line credit to the decoder in the cycle of
+the last beat's transfer, which is sooner than the real loop.
+
+Neither model covers the outbound path: the lane arbiters, the repack slots
+and tags, and the packer's output buffer are left to the testbench.
