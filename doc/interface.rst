@@ -189,9 +189,11 @@ the same slot sees the counts without it. The credit counts in the table are
 the unit's own counts of free queue entries and free write-buffer lines. They equal the adapter's counts plus the
 credits not yet returned in a trailer, so an adapter that follows the credit
 rule never causes DROP_CREDIT. A request that fails a check claims no data
-slot. The data slots that a dropped write would have owned are then orphans,
-and each one counts in DROP_ORPHAN. A flit with a malformed item is otherwise
-processed normally.
+slot. The data slots that a dropped write would have owned stay free, so a
+later write of the same flit may claim them, and each one that no accepted
+write claims counts in DROP_ORPHAN. An adapter that breaks the credit rule
+can therefore have one write's data taken by the next write of the flit. A
+flit with a malformed item is otherwise processed normally.
 
 4 Outbound flits
 ================================================================================
@@ -249,7 +251,10 @@ Bits        Trailer field
 
 A credit event (section 3.4) is reported in exactly one trailer. That
 trailer leaves no earlier than the event and no later than CREDIT_WAIT + 24
-cycles after it when ``d2d_tx_ready`` is 1.
+cycles after it when ``d2d_tx_ready`` is 1. The ranges in the table hold for
+an adapter that keeps the credit rule. An adapter that breaks it can make
+short writes return more credits than a field holds, and the count then
+wraps.
 
 5 Ordering, latency and throughput
 ================================================================================
