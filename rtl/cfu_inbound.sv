@@ -67,7 +67,6 @@ module cfu_inbound #(
     logic [CHANNELS-1:0]      line_done;
     logic [3:0]               req_accept;
     logic [3:0][3:0]          req_channel;
-    logic [3:0][1:0]          req_rank;
     logic                     fill_valid;
     logic [3:0]               fill_channel;
     logic                     fill_half;
@@ -87,7 +86,6 @@ module cfu_inbound #(
         .line_done         (line_done),
         .req_accept        (req_accept),
         .req_channel       (req_channel),
-        .req_rank          (req_rank),
         .fill_valid        (fill_valid),
         .fill_channel      (fill_channel),
         .fill_half         (fill_half),
@@ -103,20 +101,16 @@ module cfu_inbound #(
     // ------------------------------------------------------------------------
     // Spine
     // ------------------------------------------------------------------------
-    logic            stage1_fill_valid;
-    logic [3:0]      stage1_fill_channel;
-    logic            stage1_fill_half;
-    logic [3:0]      stage2_req_accept;
-    logic [3:0][3:0] stage2_req_channel;
-    logic [3:0][1:0] stage2_req_rank;
-    logic            stage2_fill_valid;
-    logic [3:0]      stage2_fill_channel;
-    logic            stage2_fill_half;
-    logic [255:0]    stage2_data;
-    logic [3:0]      stage3_req_accept;
-    logic [3:0][3:0] stage3_req_channel;
-    logic [3:0][1:0] stage3_req_rank;
-    logic [255:0]    stage3_data;
+    logic [11:0]      fill_announce;
+    logic             stage1_fill_half;
+    logic [3:0][11:0] stage2_req_select;
+    logic [3:1][1:0]  stage2_req_rank;
+    logic             stage2_fill_half;
+    logic [255:0]     stage2_west_data;
+    logic [255:0]     stage2_east_data;
+    logic [3:0][3:0]  stage3_req_select;
+    logic [3:1][1:0]  stage3_req_rank;
+    logic [255:0]     stage3_data;
 
     cfu_wr_spine u_wr_spine (
         .clk                 (clk),
@@ -124,23 +118,18 @@ module cfu_inbound #(
         .scan_en             (scan_en),
         .in_req_accept       (req_accept),
         .in_req_channel      (req_channel),
-        .in_req_rank         (req_rank),
         .in_fill_valid       (fill_valid),
         .in_fill_channel     (fill_channel),
         .in_fill_half        (fill_half),
         .in_data             (slot_data),
-        .stage1_fill_valid   (stage1_fill_valid),
-        .stage1_fill_channel (stage1_fill_channel),
+        .fill_announce       (fill_announce),
         .stage1_fill_half    (stage1_fill_half),
-        .stage2_req_accept   (stage2_req_accept),
-        .stage2_req_channel  (stage2_req_channel),
+        .stage2_req_select   (stage2_req_select),
         .stage2_req_rank     (stage2_req_rank),
-        .stage2_fill_valid   (stage2_fill_valid),
-        .stage2_fill_channel (stage2_fill_channel),
         .stage2_fill_half    (stage2_fill_half),
-        .stage2_data         (stage2_data),
-        .stage3_req_accept   (stage3_req_accept),
-        .stage3_req_channel  (stage3_req_channel),
+        .stage2_west_data    (stage2_west_data),
+        .stage2_east_data    (stage2_east_data),
+        .stage3_req_select   (stage3_req_select),
         .stage3_req_rank     (stage3_req_rank),
         .stage3_data         (stage3_data)
     );
@@ -149,63 +138,55 @@ module cfu_inbound #(
     // Channel tiles
     // ------------------------------------------------------------------------
     // Channels 4, 5, 10 and 11 lie beyond spine stage 3 and tap it, one cycle
-    // later than the others, which tap stage 2.
+    // later than the others, which tap stage 2. Stage 3 carries the request
+    // selects of these four channels only, in that order.
     for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-        localparam bit FAR = (c == 4) || (c == 5) || (c == 10) || (c == 11);
+        localparam bit FAR      = (c == 4) || (c == 5) || (c == 10) || (c == 11);
+        localparam bit WEST     = (c == 0) || (c == 1) || (c == 6) || (c == 7);
+        localparam int FAR_SLOT = (c == 4) ? 0 : (c == 5) ? 1 : (c == 10) ? 2 : 3;
 
-        logic            announce_valid;
-        logic [3:0]      announce_channel;
         logic            announce_half;
-        logic [3:0]      tap_accept;
-        logic [3:0][3:0] tap_channel;
-        logic [3:0][1:0] tap_rank;
+        logic [3:0]      tap_select;
+        logic [3:1][1:0] tap_rank;
         logic [255:0]    tap_data;
 
         if (FAR) begin : g_far
-            assign announce_valid   = stage2_fill_valid;
-            assign announce_channel = stage2_fill_channel;
-            assign announce_half    = stage2_fill_half;
-            assign tap_accept       = stage3_req_accept;
-            assign tap_channel      = stage3_req_channel;
-            assign tap_rank         = stage3_req_rank;
-            assign tap_data         = stage3_data;
+            assign announce_half = stage2_fill_half;
+            assign tap_rank      = stage3_req_rank;
+            assign tap_data      = stage3_data;
+            for (genvar i = 0; i < 4; i++) begin : g_select
+                assign tap_select[i] = stage3_req_select[i][FAR_SLOT];
+            end
         end else begin : g_near
-            assign announce_valid   = stage1_fill_valid;
-            assign announce_channel = stage1_fill_channel;
-            assign announce_half    = stage1_fill_half;
-            assign tap_accept       = stage2_req_accept;
-            assign tap_channel      = stage2_req_channel;
-            assign tap_rank         = stage2_req_rank;
-            assign tap_data         = stage2_data;
+            assign announce_half = stage1_fill_half;
+            assign tap_rank      = stage2_req_rank;
+            assign tap_data      = WEST ? stage2_west_data : stage2_east_data;
+            for (genvar i = 0; i < 4; i++) begin : g_select
+                assign tap_select[i] = stage2_req_select[i][c];
+            end
         end
 
         // command path
-        logic [3:0]       queue_valid;
-        logic [3:0][47:0] queue_data;
+        logic [3:0][3:0] queue_place;
 
-        cfu_cmd_xbar #(
-            .CHANNEL (c)
-        ) u_cmd_xbar (
-            .tap_accept   (tap_accept),
-            .tap_channel  (tap_channel),
-            .tap_rank     (tap_rank),
-            .tap_requests (tap_data[191:0]),
-            .queue_valid  (queue_valid),
-            .queue_data   (queue_data)
+        cfu_cmd_xbar u_cmd_xbar (
+            .tap_select  (tap_select),
+            .tap_rank    (tap_rank),
+            .queue_place (queue_place)
         );
 
         cfu_cmd_queue #(
             .QUEUE_DEPTH (QUEUE_DEPTH)
         ) u_cmd_queue (
-            .clk         (clk),
-            .rst_n       (rst_n),
-            .scan_en     (scan_en),
-            .queue_valid (queue_valid),
-            .queue_data  (queue_data),
-            .cmd_valid   (cmd_valid[c]),
-            .cmd_ready   (cmd_ready[c]),
-            .cmd_data    (cmd_data[c]),
-            .cmd_done    (cmd_done[c])
+            .clk            (clk),
+            .rst_n          (rst_n),
+            .scan_en        (scan_en),
+            .queue_place    (queue_place),
+            .queue_requests (tap_data[191:0]),
+            .cmd_valid      (cmd_valid[c]),
+            .cmd_ready      (cmd_ready[c]),
+            .cmd_data       (cmd_data[c]),
+            .cmd_done       (cmd_done[c])
         );
 
         // write path
@@ -216,13 +197,10 @@ module cfu_inbound #(
         logic         row_read;
         logic [255:0] row_data;
 
-        cfu_wbuf_arbiter #(
-            .CHANNEL (c)
-        ) u_wbuf_arbiter (
+        cfu_wbuf_arbiter u_wbuf_arbiter (
             .clk              (clk),
             .rst_n            (rst_n),
-            .announce_valid   (announce_valid),
-            .announce_channel (announce_channel),
+            .announce_fill    (fill_announce[c]),
             .announce_half    (announce_half),
             .drain_room       (drain_room),
             .ram_ce           (ram_ce),

@@ -22,18 +22,22 @@ module cfu_rx (
     logic       accept;
     logic [2:0] beat_count;
     logic       data_clk;
+    logic       enable_retimed;
 
     assign accept = d2d_rx_valid & d2d_rx_ready;
 
-    // ready, valid and beat count
+    // rx_enable comes from the east edge and is registered once more on its
+    // way, so that the flop driving d2d_rx_ready can sit next to its pin.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            d2d_rx_ready <= 1'b0;
-            beat_valid   <= 1'b0;
-            beat_count   <= 3'd0;
+            enable_retimed <= 1'b0;
+            d2d_rx_ready   <= 1'b0;
+            beat_valid     <= 1'b0;
+            beat_count     <= 3'd0;
         end else begin
-            d2d_rx_ready <= rx_enable;
-            beat_valid   <= accept;
+            enable_retimed <= rx_enable;
+            d2d_rx_ready   <= enable_retimed;
+            beat_valid     <= accept;
             if (accept) begin
                 beat_count <= beat_count + 3'd1;
             end

@@ -2,15 +2,12 @@
 // cfu_wbuf_arbiter.sv : write buffer fill and drain arbiter
 // ============================================================================
 
-module cfu_wbuf_arbiter #(
-    parameter int CHANNEL = 0
-) (
+module cfu_wbuf_arbiter (
     input  logic       clk,
     input  logic       rst_n,
 
     // fill announced by the spine stage ahead of the tap
-    input  logic       announce_valid,
-    input  logic [3:0] announce_channel,
+    input  logic       announce_fill,
     input  logic       announce_half,
 
     // room in the write port
@@ -26,10 +23,13 @@ module cfu_wbuf_arbiter #(
 );
 
     logic       fill;
+    logic       drain_ready;
     logic       drain;
     logic [4:0] fill_line;
     logic [5:0] drain_row;
     logic [5:0] complete_lines;
+    logic [5:0] complete_fill;
+    logic [5:0] complete_drain;
 
     // ------------------------------------------------------------------------
     // Grant
@@ -37,8 +37,13 @@ module cfu_wbuf_arbiter #(
     // A fill always wins, because its data is on the tap for one cycle only.
     // A line counts as complete from the grant of its second row, so its first
     // read is granted one cycle later and reaches the macro after the write.
-    assign fill  = announce_valid & (announce_channel == 4'(CHANNEL));
-    assign drain = !fill & (complete_lines != 6'd0) & drain_room;
+    assign fill        = announce_fill;
+    assign drain_ready = (complete_lines != 6'd0) & drain_room;
+    assign drain       = !fill & drain_ready;
+
+    // Both outcomes of the line count are formed ahead of the late fill.
+    assign complete_fill  = announce_half ? complete_lines + 6'd1 : complete_lines;
+    assign complete_drain = (drain_ready & drain_row[0]) ? complete_lines - 6'd1 : complete_lines;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -52,7 +57,7 @@ module cfu_wbuf_arbiter #(
             ram_ce         <= fill | drain;
             ram_we         <= fill;
             row_read       <= drain;
-            complete_lines <= complete_lines + 6'(fill & announce_half) - 6'(drain & drain_row[0]);
+            complete_lines <= fill ? complete_fill : complete_drain;
             if (fill && announce_half) begin
                 fill_line <= fill_line + 5'd1;
             end

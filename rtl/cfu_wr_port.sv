@@ -44,7 +44,9 @@ module cfu_wr_port (
     logic         next_load;
     logic         take_first;
     logic         take_second;
-    logic [2:0]   held_beats;
+    logic [3:0]   held;
+    logic         held_none;
+    logic         held_three;
 
     // ------------------------------------------------------------------------
     // Beat selection
@@ -68,9 +70,12 @@ module cfu_wr_port (
     // Room for a row read
     // ------------------------------------------------------------------------
     // A read granted now reaches row_data two edges later, when every beat
-    // held or in flight must already fit in the two entries.
-    assign held_beats = 3'(wr_valid) + 3'(next_valid) + 3'(low_pending) + 3'(high_pending) + {1'b0, row_read, 1'b0};
-    assign drain_room = (held_beats <= 3'd2);
+    // held or in flight must already fit in the two entries. The count is
+    // written out as gates, since it leads a long path into the arbiter.
+    assign held       = {wr_valid, next_valid, low_pending, high_pending};
+    assign held_none  = !(|held);
+    assign held_three = (held[0] & held[1] & held[2]) | (held[0] & held[1] & held[3]) | (held[0] & held[2] & held[3]) | (held[1] & held[2] & held[3]);
+    assign drain_room = row_read ? held_none : !held_three;
 
     // ------------------------------------------------------------------------
     // Valid and last bits
