@@ -49,14 +49,16 @@ module cfu_flit_packer #(
     // ------------------------------------------------------------------------
 
     logic [2:0]               position;
-    logic [2:0]               reserved;
+    logic [2:0]               reserved_late;
+    logic                     transfer_late;
     logic [2:0]               pair_valid;
     logic [2:0][7:0]          pair_tag;
     logic [CHANNELS-1:0][5:0] pending_line;
     logic [CHANNELS-1:0][3:0] pending_cmd;
     logic [7:0]               wait_count;
-
+    logic                     wait_done;
     logic                     credits_pending;
+
     logic                     credits_due;
     logic                     pair_start;
     logic                     pair_second;
@@ -67,16 +69,19 @@ module cfu_flit_packer #(
     logic [1:0]               issue_kind;
     logic [1:0]               pair_index;
 
-    assign credits_pending = (pending_line != '0) | (pending_cmd != '0);
-    assign credits_due     = credits_pending & (wait_count == 8'd0);
+    assign credits_due = credits_pending & wait_done;
 
     assign pair_index   = position[2:1];
     assign pair_start   = ~position[0] & (position != 3'd6);
     assign pair_second  = position[0] & (position != 3'd7);
     assign trailer_beat = (position == 3'd7);
 
+    // The reservation count takes each transfer one cycle late, so that
+    // d2d_tx_ready reaches no flip-flop away from the port. The room check
+    // takes that transfer back off.
+    assign room = (reserved_late < 3'(BUFFER_DEPTH)) | ((reserved_late == 3'(BUFFER_DEPTH)) & transfer_late);
+
     // Positions 1 to 7 follow without a condition once a flit has started.
-    assign room          = (reserved != 3'(BUFFER_DEPTH));
     assign issue         = room & ((position != 3'd0) | complete_valid | credits_due);
     assign trailer_issue = room & trailer_beat;
     assign complete_take = issue & pair_start & complete_valid;
@@ -100,19 +105,21 @@ module cfu_flit_packer #(
     logic       issue_valid;
     logic [1:0] issue_kind_q;
     logic       land_valid;
-    logic [1:0] land_kind;
+    logic [1:0] land_read;
+    logic [1:0] land_trailer;
     logic       transfer;
 
     assign transfer = d2d_tx_valid & d2d_tx_ready;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            position    <= 3'd0;
-            issue_valid <= 1'b0;
-            read_enable <= 1'b0;
-            land_valid  <= 1'b0;
-            reserved    <= 3'd0;
-            pair_valid  <= '0;
+            position      <= 3'd0;
+            issue_valid   <= 1'b0;
+            read_enable   <= 1'b0;
+            land_valid    <= 1'b0;
+            reserved_late <= 3'd0;
+            transfer_late <= 1'b0;
+            pair_valid    <= '0;
         end else begin
             if (issue) begin
                 position <= position + 3'd1;
@@ -123,10 +130,11 @@ module cfu_flit_packer #(
             issue_valid <= issue;
             read_enable <= issue & (issue_kind == KIND_DATA);
             land_valid  <= issue_valid;
-            case ({issue, transfer})
-                2'b10:   reserved <= reserved + 3'd1;
-                2'b01:   reserved <= reserved - 3'd1;
-                default: reserved <= reserved;
+            transfer_late <= transfer;
+            case ({issue, transfer_late})
+                2'b10:   reserved_late <= reserved_late + 3'd1;
+                2'b01:   reserved_late <= reserved_late - 3'd1;
+                default: reserved_late <= reserved_late;
             endcase
         end
     end
@@ -138,7 +146,8 @@ module cfu_flit_packer #(
             read_row     <= pair_start ? {complete_slot, 1'b0} : {read_row[6:1], 1'b1};
             issue_kind_q <= issue_kind;
         end
-        land_kind <= issue_kind_q;
+        land_read    <= {2{issue_kind_q == KIND_DATA}};
+        land_trailer <= {2{issue_kind_q == KIND_TRAILER}};
     end
 
     // Tags are copied from the table in the cycle after the pair's first read
@@ -155,23 +164,44 @@ module cfu_flit_packer #(
     // Credits
     // ------------------------------------------------------------------------
 
+    // The pending and wait flags have flip-flops of their own, to keep the
+    // wide compares off the issue. The counters never wrap, so the pending
+    // flag needs only the returns and the trailer. The wait setting is
+    // copied in first, because the held configuration sits with the register
+    // block at the far end of the strip.
+    logic       wait_reload;
+    logic       credit_returned;
+    logic [7:0] wait_setting;
+
+    always_ff @(posedge clk) begin
+        wait_setting <= credit_wait;
+    end
+
+    assign wait_reload     = trailer_issue | ~credits_pending;
+    assign credit_returned = (line_credit_return != '0) | (cmd_credit_return != '0);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            pending_line <= '0;
-            pending_cmd  <= '0;
-            wait_count   <= 8'd0;
+            pending_line    <= '0;
+            pending_cmd     <= '0;
+            credits_pending <= 1'b0;
+            wait_count      <= 8'd0;
+            wait_done       <= 1'b1;
         end else begin
             for (int c = 0; c < CHANNELS; c++) begin
                 pending_line[c] <= (trailer_issue ? 6'd0 : pending_line[c]) + {3'd0, line_credit_return[c]};
                 pending_cmd[c]  <= (trailer_issue ? 4'd0 : pending_cmd[c]) + {1'b0, cmd_credit_return[c]};
             end
+            credits_pending <= credit_returned | (credits_pending & ~trailer_issue);
 
             // The wait is loaded while nothing is pending, so credits keep the
             // setting that was in force when they began to wait.
-            if (trailer_issue | ~credits_pending) begin
-                wait_count <= credit_wait;
+            if (wait_reload) begin
+                wait_count <= wait_setting;
+                wait_done  <= (wait_setting == 8'd0);
             end else if (wait_count != 8'd0) begin
                 wait_count <= wait_count - 8'd1;
+                wait_done  <= (wait_count == 8'd1);
             end
         end
     end
@@ -213,7 +243,10 @@ module cfu_flit_packer #(
     // ------------------------------------------------------------------------
 
     // Entry 0 drives d2d_tx. Entries shift down on a transfer, and a landing
-    // beat goes to the lowest free entry.
+    // beat goes to the lowest free entry. An entry's data comes from the one
+    // above while that is valid, or else from the landing beat, so only the
+    // clock enables see d2d_tx_ready. A free entry may load a beat that lands
+    // elsewhere, which its valid bit ignores.
     logic [255:0]                    land_data;
     logic [BUFFER_DEPTH-1:0]         buffer_valid;
     logic [BUFFER_DEPTH-1:0]         remain_valid;
@@ -222,12 +255,11 @@ module cfu_flit_packer #(
     logic [BUFFER_DEPTH-1:0]         buffer_clk;
     logic [BUFFER_DEPTH-1:0][256:0]  buffer_entry;
 
-    always_comb begin
-        case (land_kind)
-            KIND_DATA:    land_data = read_data;
-            KIND_TRAILER: land_data = trailer_data;
-            default:      land_data = '0;
-        endcase
+    // The landing beat's kind is kept one-hot and once for each half of the
+    // beat, since it selects all 256 bits at the repack buffer's outputs.
+    for (genvar h = 0; h < 2; h++) begin : g_land
+        assign land_data[128 * h +: 128] = ({128{land_read[h]}} & read_data[128 * h +: 128])
+                                         | ({128{land_trailer[h]}} & trailer_data[128 * h +: 128]);
     end
 
     always_comb begin
@@ -244,11 +276,7 @@ module cfu_flit_packer #(
             end else begin
                 land_here[i] = land_valid & ~remain_valid[i] & remain_valid[i - 1];
             end
-            if (i == BUFFER_DEPTH - 1) begin
-                buffer_load[i] = land_here[i];
-            end else begin
-                buffer_load[i] = land_here[i] | (transfer & buffer_valid[i + 1]);
-            end
+            buffer_load[i] = (d2d_tx_ready & buffer_valid[i]) | (land_valid & ~buffer_valid[i]);
         end
     end
 
@@ -274,14 +302,14 @@ module cfu_flit_packer #(
 
         if (i == BUFFER_DEPTH - 1) begin : g_last
             always_ff @(posedge buffer_clk[i]) begin
-                entry_q <= {land_kind == KIND_TRAILER, land_data};
+                entry_q <= {land_trailer[1], land_data};
             end
         end else begin : g_inner
             always_ff @(posedge buffer_clk[i]) begin
-                if (land_here[i]) begin
-                    entry_q <= {land_kind == KIND_TRAILER, land_data};
-                end else begin
+                if (buffer_valid[i + 1]) begin
                     entry_q <= buffer_entry[i + 1];
+                end else begin
+                    entry_q <= {land_trailer[1], land_data};
                 end
             end
         end

@@ -31,28 +31,26 @@ module cfu_outbound (
     // Read ports
     // ------------------------------------------------------------------------
 
-    logic [CHANNELS-1:0]        head_valid;
-    logic [CHANNELS-1:0]        second_valid;
-    logic [CHANNELS-1:0][1:0]   head_beat;
-    logic [CHANNELS-1:0][127:0] head_data;
-    logic [CHANNELS-1:0][7:0]   head_tag;
-    logic [CHANNELS-1:0]        granted;
+    logic [CHANNELS-1:0][3:0]        head_request;
+    logic [CHANNELS-1:0]             second_valid;
+    logic [CHANNELS-1:0]             read_index;
+    logic [CHANNELS-1:0][1:0][135:0] entry_data;
+    logic [CHANNELS-1:0]             granted;
 
     for (genvar c = 0; c < CHANNELS; c++) begin : g_port
         cfu_rd_port u_rd_port (
-            .clk          (clk),
-            .rst_n        (rst_n),
-            .scan_en      (scan_en),
-            .rd_valid     (rd_valid[c]),
-            .rd_ready     (rd_ready[c]),
-            .rd_data      (rd_data[c]),
-            .rd_tag       (rd_tag[c]),
-            .granted      (granted[c]),
-            .head_valid   (head_valid[c]),
-            .second_valid (second_valid[c]),
-            .head_beat    (head_beat[c]),
-            .head_data    (head_data[c]),
-            .head_tag     (head_tag[c])
+            .clk            (clk),
+            .rst_n          (rst_n),
+            .scan_en        (scan_en),
+            .rd_valid       (rd_valid[c]),
+            .rd_ready       (rd_ready[c]),
+            .rd_data        (rd_data[c]),
+            .rd_tag         (rd_tag[c]),
+            .granted        (granted[c]),
+            .head_request   (head_request[c]),
+            .second_valid   (second_valid[c]),
+            .read_index     (read_index[c]),
+            .entry_data     (entry_data[c])
         );
     end
 
@@ -70,20 +68,19 @@ module cfu_outbound (
     cfu_ret_xbar #(
         .PORTS (CHANNELS)
     ) u_ret_xbar (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .head_valid   (head_valid),
-        .second_valid (second_valid),
-        .head_beat    (head_beat),
-        .head_data    (head_data),
-        .head_tag     (head_tag),
-        .granted      (granted),
-        .slot_free    (slot_free),
-        .lane_valid   (lane_valid),
-        .lane_high    (lane_high),
-        .lane_grant   (lane_grant),
-        .lane_data    (lane_data),
-        .lane_tag     (lane_tag)
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .head_request   (head_request),
+        .second_valid   (second_valid),
+        .read_index     (read_index),
+        .entry_data     (entry_data),
+        .granted        (granted),
+        .slot_free      (slot_free),
+        .lane_valid     (lane_valid),
+        .lane_high      (lane_high),
+        .lane_grant     (lane_grant),
+        .lane_data      (lane_data),
+        .lane_tag       (lane_tag)
     );
 
     // ------------------------------------------------------------------------

@@ -43,6 +43,9 @@ module cfu_repack #(
     logic [5:0]            free_write;
     logic                  free_first_pass;
     logic [6:0]            free_count;
+    logic [6:0]            free_count_next;
+    logic                  free_many;
+    logic                  free_one;
     logic [5:0]            free_head;
     logic                  allocate;
     logic                  release_slot;
@@ -56,7 +59,17 @@ module cfu_repack #(
     assign free_head = free_first_pass ? free_read : free_entry[free_read];
 
     // The allocation still pending from the current grant is taken off first.
-    assign slot_free = (free_count > 7'd1) | ((free_count == 7'd1) & ~allocate);
+    // The count is compared a cycle ahead, into flags, so that slot_free is
+    // two gates on flip-flops when it reaches the lane arbiter.
+    assign slot_free = free_many | (free_one & ~allocate);
+
+    always_comb begin
+        case ({allocate, release_slot})
+            2'b10:   free_count_next = free_count - 7'd1;
+            2'b01:   free_count_next = free_count + 7'd1;
+            default: free_count_next = free_count;
+        endcase
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -64,6 +77,8 @@ module cfu_repack #(
             free_write      <= 6'd0;
             free_first_pass <= 1'b1;
             free_count      <= 7'd64;
+            free_many       <= 1'b1;
+            free_one        <= 1'b0;
         end else begin
             if (allocate) begin
                 free_read <= free_read + 6'd1;
@@ -74,11 +89,9 @@ module cfu_repack #(
             if (release_slot) begin
                 free_write <= free_write + 6'd1;
             end
-            case ({allocate, release_slot})
-                2'b10:   free_count <= free_count - 7'd1;
-                2'b01:   free_count <= free_count + 7'd1;
-                default: free_count <= free_count;
-            endcase
+            free_count <= free_count_next;
+            free_many  <= (free_count_next > 7'd1);
+            free_one   <= (free_count_next == 7'd1);
         end
     end
 
@@ -203,44 +216,77 @@ module cfu_repack #(
 
     // The grant of beat 3 marks its line complete. The packer can take that
     // line in the same cycle, ahead of the queue, when the queue is empty.
+    // Such a line is still pushed and popped at once, so that the push and
+    // the queue entries do not wait for the packer's decision.
     logic                  line_done;
     logic [SLOTS-1:0][5:0] complete_entry;
-    logic [5:0]            complete_read;
+    logic [7:0]            read_group;
+    logic [7:0]            read_place;
     logic [5:0]            complete_write;
     logic [6:0]            complete_count;
+    logic [6:0]            complete_count_next;
     logic                  complete_queued;
-    logic                  complete_push;
-    logic                  complete_pop;
+    logic [5:0]            complete_head;
 
-    assign line_done       = lane_valid[1] & lane_high[1];
-    assign complete_queued = (complete_count != 7'd0);
-    assign complete_valid  = complete_queued | line_done;
-    assign complete_slot   = complete_queued ? complete_entry[complete_read] : lane_slot[1];
-    assign complete_pop    = complete_take & complete_queued;
-    assign complete_push   = line_done & (complete_queued | ~complete_take);
+    assign line_done      = lane_valid[1] & lane_high[1];
+    assign complete_valid = complete_queued | line_done;
+    assign complete_slot  = complete_queued ? complete_head : lane_slot[1];
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            complete_read  <= 6'd0;
-            complete_write <= 6'd0;
-            complete_count <= 7'd0;
-        end else begin
-            if (complete_pop) begin
-                complete_read <= complete_read + 6'd1;
-            end
-            if (complete_push) begin
-                complete_write <= complete_write + 6'd1;
-            end
-            case ({complete_push, complete_pop})
-                2'b10:   complete_count <= complete_count + 7'd1;
-                2'b01:   complete_count <= complete_count - 7'd1;
-                default: complete_count <= complete_count;
-            endcase
+    // The head is read out of the queue into a register a cycle late, to
+    // keep the 64-way read off the packer's decision. This is safe because
+    // the packer takes a line only at a pair start, so never in the cycle
+    // after a take. A line pushed into an empty queue goes to the head
+    // register directly. The read pointer is kept one-hot, as a group of
+    // eight entries and a place in the group, so that each entry is selected
+    // by one gate on flip-flops.
+    logic       head_written;
+    logic [5:0] head_read;
+
+    assign head_written = line_done & read_group[complete_write[5:3]] & read_place[complete_write[2:0]];
+
+    always_comb begin
+        head_read = '0;
+        for (int k = 0; k < SLOTS; k++) begin
+            head_read = head_read | ({6{read_group[k / 8] & read_place[k % 8]}} & complete_entry[k]);
         end
     end
 
     always_ff @(posedge clk) begin
-        if (complete_push) begin
+        complete_head <= head_written ? lane_slot[1] : head_read;
+    end
+
+    always_comb begin
+        case ({line_done, complete_take})
+            2'b10:   complete_count_next = complete_count + 7'd1;
+            2'b01:   complete_count_next = complete_count - 7'd1;
+            default: complete_count_next = complete_count;
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_group      <= 8'd1;
+            read_place      <= 8'd1;
+            complete_write  <= 6'd0;
+            complete_count  <= 7'd0;
+            complete_queued <= 1'b0;
+        end else begin
+            if (complete_take) begin
+                read_place <= {read_place[6:0], read_place[7]};
+                if (read_place[7]) begin
+                    read_group <= {read_group[6:0], read_group[7]};
+                end
+            end
+            if (line_done) begin
+                complete_write <= complete_write + 6'd1;
+            end
+            complete_count  <= complete_count_next;
+            complete_queued <= (complete_count_next != 7'd0);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (line_done) begin
             complete_entry[complete_write] <= lane_slot[1];
         end
     end
