@@ -329,8 +329,13 @@ move one beat a cycle.
 
 Each lane grants the highest requesting beat number first (beat 2 before 0
 on lane 0, beat 3 before 1 on lane 1), and round-robin among equal beats.
-Lane 0 grants no beat 0 while no line slot is free. The grants are one-hot
-registers. The lane data is the OR over the ports of the grant and the
+Lane 0 grants no beat 0 while no line slot is free. The arbiter is built in
+two levels, three groups of four ports, so that it fits the cycle, but one
+round-robin pointer spans all 12 ports, so it grants in the order of a flat
+round-robin. A version with a pointer for each group reordered the grants
+and, in the workload run, left the packer idle before a full flit. The
+grants are one-hot registers, kept twice: one copy for the arbiter and one
+that selects the lane data and pops the ports. The lane data is the OR over the ports of the grant and the
 port's head beat, built as a chain along the strip that every tile merges
 into.
 
@@ -860,6 +865,26 @@ is needed.
 Sign-off is the installed sign-off command with the locked limits in
 ``signoff/cfu.limits.toml``, on the routed layout, in both modes, at SS, TT
 and FF.
+
+11.4 Known weaknesses
+--------------------------------------------------------------------------------
+
+The weaknesses of the verification that are known are listed below. Each
+was found by a mutant run, a debugging session or by reading the bench.
+
+- Three mutants survive the runs. A lost request from a read port's second
+  skid entry slows a single streaming port from two beats in three cycles
+  to four in seven, and the specification sets no per-port read rate, so no
+  run can fail on it. A status capture that reloads every cycle, and a lost
+  reset of the receive register's valid bit, change nothing at the ports.
+- The throughput figures of the workload run are taken over full outbound
+  flits that follow each other, and an idle gap before a full flit counts
+  in the figure. A legal change of the lane grant order once left the
+  packer idle for 20 cycles and moved the figure to 8.067.
+- Line latency under lane contention is not checked, since the
+  specification's rule covers uncontended lines only, and the tag of an
+  empty slot pair is not checked.
+- The bench does not run scan shift; the own scan simulation does.
 
 12 Protocol models
 ================================================================================
