@@ -207,6 +207,8 @@ package cfu_ref_model;
     int     edge_tx_flit;
     int     trailer_cmd_credits  [CHANNELS];
     int     trailer_line_credits [CHANNELS];
+    int     trailer_cmd_fields   [CHANNELS];
+    int     trailer_line_fields  [CHANNELS];
 
     // history for the figures, one entry per edge from edge 0
     logic [CHANNELS-1:0] history_rd_mask [$];
@@ -358,6 +360,27 @@ package cfu_ref_model;
         if (credit_event.earliest < oldest) oldest = credit_event.earliest;
       end
       return oldest;
+    endfunction
+
+    function int due_events(bit line_credit, int ch, longint trailer_edge);
+      int count;
+      count = 0;
+      if (line_credit) begin
+        while (count < line_events[ch].size() && line_events[ch][count].earliest <= trailer_edge) count++;
+      end else begin
+        while (count < cmd_events[ch].size() && cmd_events[ch][count].earliest <= trailer_edge) count++;
+      end
+      return count;
+    endfunction
+
+    // A trailer field holds the returned credits modulo its width. More than
+    // a field holds can only be due after short writes beyond the credits,
+    // and the trailer is then taken to report every credit that is due.
+    function int unwrap_credits(int field, int width, int due);
+      int count;
+      count = field;
+      while (count + (1 << width) <= due) count += 1 << width;
+      return count;
     endfunction
 
     function void check_event_deadline(ref credit_event_t queue [$], input int ch, input string kind);
@@ -688,15 +711,13 @@ package cfu_ref_model;
         int line_count;
         int cmd_count;
         longint first;
-        line_count = int'(trailer[32 + 6 * ch +: 6]);
-        cmd_count  = int'(trailer[128 + 4 * ch +: 4]);
+        trailer_line_fields[ch]  = int'(trailer[32 + 6 * ch +: 6]);
+        trailer_cmd_fields[ch]   = int'(trailer[128 + 4 * ch +: 4]);
+        line_count               = unwrap_credits(trailer_line_fields[ch], 6, due_events(1, ch, trailer_edge));
+        cmd_count                = unwrap_credits(trailer_cmd_fields[ch], 4, due_events(0, ch, trailer_edge));
         trailer_line_credits[ch] = line_count;
         trailer_cmd_credits[ch]  = cmd_count;
         credits += line_count + cmd_count;
-        if (line_count > LINES_PER_CHANNEL)
-          error($sformatf("trailer returns %0d line credits to channel %0d", line_count, ch));
-        if (cmd_count > 8)
-          error($sformatf("trailer returns %0d command credits to channel %0d", cmd_count, ch));
         first = take_events(1, ch, line_count, trailer_edge);
         if (first < 0)
           error($sformatf("trailer returns %0d line credits to channel %0d, more than are due", line_count, ch));

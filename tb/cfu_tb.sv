@@ -366,6 +366,9 @@ module cfu_tb;
   longint     last_tx_edge     = 0;
   int         held_write_edges [CHANNELS];
   int         queue_peak       [CHANNELS];
+  line_t      written_line     [CHANNELS];
+  int         written_beats    [CHANNELS];
+  int         lines_written    [CHANNELS];
 
   initial begin
     for (int ch = 0; ch < CHANNELS; ch++) begin
@@ -383,6 +386,9 @@ module cfu_tb;
       rd_moved[ch]         = 1'b0;
       held_write_edges[ch] = 0;
       queue_peak[ch]       = 0;
+      written_line[ch]     = '0;
+      written_beats[ch]    = 0;
+      lines_written[ch]    = 0;
     end
   end
 
@@ -437,12 +443,13 @@ module cfu_tb;
       writes_received[ch]  = 0;
       return_tag[ch].delete();
       return_due[ch].delete();
-      returning[ch]   = 0;
-      return_beat[ch] = 0;
-      return_gap[ch]  = 0;
-      cmd_moved[ch]   = 0;
-      wr_moved[ch]    = 0;
-      rd_moved[ch]    = 0;
+      returning[ch]     = 0;
+      return_beat[ch]   = 0;
+      return_gap[ch]    = 0;
+      cmd_moved[ch]     = 0;
+      wr_moved[ch]      = 0;
+      rd_moved[ch]      = 0;
+      written_beats[ch] = 0;
     end
     sb.core_reset(edge_count);
     rx_running = 0;
@@ -694,6 +701,11 @@ module cfu_tb;
       sb.wr_observe(edge_count, ch, wr_valid[ch], wr_data[ch], wr_last[ch], wr_ready[ch]);
       wr_moved[ch]      = wr_valid[ch] && wr_ready[ch];
       wr_moved_last[ch] = wr_last[ch];
+      if (wr_moved[ch]) begin
+        written_line[ch][128 * written_beats[ch] +: 128] = wr_data[ch];
+        written_beats[ch] = (written_beats[ch] + 1) % 4;
+        if (written_beats[ch] == 0) lines_written[ch]++;
+      end
     end
 
     if (d2d_rx_valid && d2d_rx_ready) begin
@@ -713,6 +725,8 @@ module cfu_tb;
 
     if (d2d_tx_valid && d2d_tx_ready) last_tx_edge = edge_count;
     sb.tx_observe(edge_count, d2d_tx_valid, d2d_tx_data, d2d_tx_ready);
+    // The adapter takes the returned counts before their fields wrap, so
+    // that it is back in step after short writes beyond its credits.
     if (sb.trailer_seen) begin
       for (int ch = 0; ch < CHANNELS; ch++) begin
         fault = source.give_back(ch, sb.trailer_cmd_credits[ch], sb.trailer_line_credits[ch]);
@@ -1111,6 +1125,34 @@ module cfu_tb;
     drain("after the credit-wait measurement");
   endtask
 
+  // Sends a flit and checks the next line on a channel's write port against
+  // two of the flit's data slots.
+  task automatic send_expect_line(flit item, int ch, int first_slot, int second_slot, string what);
+    int    count;
+    int    waited;
+    line_t expected;
+    count    = lines_written[ch];
+    expected = {item.beat[second_slot], item.beat[first_slot]};
+    send(item);
+    waited = 0;
+    while (lines_written[ch] == count && waited < 200) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (lines_written[ch] == count)
+      sb.error($sformatf("%s: no line reached channel %0d", what, ch));
+    else if (written_line[ch] !== expected)
+      sb.error($sformatf("%s: channel %0d wrote %h, expected slots %0d and %0d, %h",
+                         what, ch, written_line[ch], first_slot, second_slot, expected));
+  endtask
+
+  task automatic expect_register(logic [7:0] address, int expected, string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== 32'(expected))
+      sb.error($sformatf("%s: register %h reads %0d, expected %0d", what, address, data, expected));
+  endtask
+
   task automatic check_credit_wait(int wait_cycles, ref int offset);
     int delay;
     int channel;
@@ -1414,6 +1456,7 @@ module cfu_tb;
     int          sent;
     int          saturate;
     int          flits;
+    int          waited;
 
     expect_format = 0;
     expect_credit = 0;
@@ -1556,8 +1599,64 @@ module cfu_tb;
     send(item);
     expect_credit += 2;
     expect_orphan += 2;
+
+    // The write after one dropped for its credits claims the dropped
+    // write's slots, so the slots that the adapter filled for it are orphans.
+    item = source.blank();
+    item.put(0, 0, source.request(OP_WRITE, 2));
+    value = source.request(OP_WRITE, 4);
+    item.put(0, 1, value);
+    source.take(value);
+    for (int slot = 1; slot <= 4; slot++) item.mark_data(slot, rng.beat());
+    send_expect_line(item, 4, 1, 2, "write after a credit drop");
+    expect_credit += 1;
+    expect_orphan += 2;
+    wait_edges(20);
+    expect_register(ADDR_DROP_CREDIT, expect_credit, "write after a credit drop");
+    expect_register(ADDR_DROP_ORPHAN, expect_orphan, "write after a credit drop");
+
+    // a write in a later command slot takes them too
+    item = source.blank();
+    item.put(0, 0, source.request(OP_READ, 2));
+    item.put(0, 1, source.request(OP_WRITE, 2));
+    value = source.request(OP_WRITE, 4);
+    item.put(1, 3, value);
+    source.take(value);
+    item.mark_data(2, rng.beat());
+    item.mark_data(3, rng.beat());
+    send_expect_line(item, 4, 2, 3, "write in slot 1 after a credit drop");
+    expect_credit += 2;
+
+    // but not the slots ahead of its own
+    item = source.blank();
+    item.put(0, 0, source.request(OP_WRITE, 2));
+    item.mark_data(1, rng.beat());
+    item.mark_data(2, rng.beat());
+    value = source.request(OP_WRITE, 6);
+    item.put(3, 2, value);
+    source.take(value);
+    item.mark_data(4, rng.beat());
+    item.mark_data(5, rng.beat());
+    send_expect_line(item, 6, 4, 5, "write in slot 3 after a credit drop");
+    expect_credit += 1;
+    expect_orphan += 2;
     wait_edges(20);
     cmd_policy[2] = READY_ALWAYS;
+
+    // the same with a write to channel 13 in place of the credit drop
+    item = source.blank();
+    item.put(0, 0, source.request(OP_WRITE, 13));
+    value = source.request(OP_WRITE, 4);
+    item.put(0, 1, value);
+    source.take(value);
+    for (int slot = 1; slot <= 4; slot++) item.mark_data(slot, rng.beat());
+    send_expect_line(item, 4, 1, 2, "write after a format drop");
+    expect_format += 1;
+    expect_orphan += 2;
+    wait_edges(20);
+    expect_register(ADDR_DROP_FORMAT, expect_format, "write after a format drop");
+    expect_register(ADDR_DROP_CREDIT, expect_credit, "write after a format drop");
+    expect_register(ADDR_DROP_ORPHAN, expect_orphan, "write after a format drop");
 
     // line credits: a 33rd write to a channel whose write port is held
     drain("before the line credit case");
@@ -1594,6 +1693,37 @@ module cfu_tb;
     while (sb.tx_flit_count == flits) @(posedge clk_core);
     if (sb.trailer_line_credits[9] != LINES_PER_CHANNEL)
       sb.error($sformatf("the first trailer after 32 lines returns %0d line credits", sb.trailer_line_credits[9]));
+
+    // 32 short writes to channel 5 from an adapter that ignores its credits.
+    // Each returns a command and a line credit, so the 4-bit command field
+    // wraps to 0.
+    drain("before the short writes beyond the credits");
+    write_register(ADDR_CREDIT_WAIT, 32'd255);
+    repeat (CONFIG_LOAD_CYCLES + 2) @(posedge clk_reg);
+    wait_quiet_outbound();
+    item = source.blank();
+    for (int position = 0; position < 32; position++) begin
+      value = source.request(OP_WRITE, 5);
+      item.put(position / 4, position % 4, value);
+      source.take(value);
+    end
+    flits = sb.tx_flit_count;
+    send(item);
+    expect_short += 32;
+    waited = 0;
+    while (sb.tx_flit_count == flits && waited < 600) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (sb.tx_flit_count == flits)
+      sb.error("no trailer followed 32 short writes");
+    else if (sb.trailer_cmd_fields[5] != 0 || sb.trailer_line_fields[5] != LINES_PER_CHANNEL ||
+             sb.trailer_cmd_credits[5] != 32)
+      sb.error($sformatf("after 32 short writes the trailer fields of channel 5 are %0d and %0d (%0d returned), expected 0 and 32",
+                         sb.trailer_cmd_fields[5], sb.trailer_line_fields[5], sb.trailer_cmd_credits[5]));
+    expect_register(ADDR_DROP_SHORT, expect_short, "32 short writes");
+    write_register(ADDR_CREDIT_WAIT, 32'(CREDIT_WAIT_DEFAULT));
+    repeat (CONFIG_LOAD_CYCLES + 2) @(posedge clk_reg);
 
     drain("after the malformed flits");
     read_all_registers();
