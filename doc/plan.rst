@@ -639,7 +639,21 @@ Widths and pitches are in um, and the pitch is that of one net's straps. The
 vias between M6 and M7 and between M8 and M9 are set to the cut pitch that
 the rule deck requires (0.078 and 0.114 um). Well taps stand every 25 um.
 
-8.2 Static drop
+8.2 Feed points
+--------------------------------------------------------------------------------
+
+Sign-off does not feed the grid over every M9 strap, because that would
+model a die grid of zero resistance. The die's microbumps stand on a 55 um
+grid over the block, with VDD and VSS bumps alternating along each row, and
+each bump lands on the block's M9 strap beneath it. Sign-off therefore
+takes one feed point for each bump, on the nearest M9 strap of the bump's
+net, in rows 55 um apart: 9 points on VDD and 8 on VSS. The points are
+generated from the routed DEF by ``scripts/power_sources.py`` into
+``signoff/power_sources.toml``. The die grid's own drop between the bumps
+and the block is the die level's share of the drop budget, and is not
+counted here.
+
+8.3 Static drop
 --------------------------------------------------------------------------------
 
 The limit is 3% of 0.63 V, 18.9 mV on each rail. The macros draw 7.9 mA

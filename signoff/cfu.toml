@@ -2,7 +2,7 @@
 # cfu.toml : sign-off configuration of the channel fan-out unit
 # ==============================================================================
 
-include = "signoff/cfu.limits.toml"
+include = ["signoff/cfu.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 [files]
