@@ -42,7 +42,7 @@ set dont_use_cells         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 # holds its width and height in um, and the netlist no longer moves it.
 set utilization            0.52
 set aspect_ratio           4.0
-set core_frozen            {}
+set core_frozen            {473.418 119.880}
 set core_margin            1.08
 set wbuf_master            fakeram7_64x256
 set repack_master          fakeregfile_128x64
