@@ -19,6 +19,13 @@ Run   Record                            Stage       WNS ps  TNS ps  Hold   Overf
 002   ``002_first_placement.rst``       placement   -30.8   -739    .      .        .     11,077
 002   ``002_first_placement.rst``       trial tree  -54.7   -5,200  .      .        .     11,311
 002   ``002_first_placement.rst``       global rte  -80.6   -4,250  .      0        .     11,311
+003   ``003_clock_tree.rst``            clock tree  +8.0    0       +10.0  .        .     11,625
+004   ``004_first_route.rst``           global rte  +24.4   0       +10.1  0        .     .
+004   ``004_first_route.rst``           routed      +16.2   0       +4.5   0        0     11,929
+005   ``005_final_layout.rst``          clock tree  +21.7   0       +9.9   .        .     11,751
+005   ``005_final_layout.rst``          global rte  +14.1   0       +10.1  0        .     .
+005   ``005_final_layout.rst``          routed      +9.9    0       +3.4   0        0     12,022
+005   ``005_final_layout.rst``          sign-off    +15.8   0       +1.3   .        .     .
 ===== ================================= =========== ======= ======= ====== ======== ===== ========
 
 A dot marks a figure that the stage does not give.
