@@ -319,8 +319,9 @@ transferred at edge t+5 or t+6, at most 6 cycles after its last beat.
 5.3 Throughput
 --------------------------------------------------------------------------------
 
-The unit accepts one inbound flit every 8 cycles without a stall. The write
-ports together deliver at least three lines every 8 cycles, and the outbound
+The unit accepts one inbound flit every 8 cycles without a stall. Any two or
+more write ports that have lines waiting and ``chN_wr_ready`` high together
+deliver at least three lines every 8 cycles, and the outbound
 port carries three lines in every flit when at least three complete lines
 are waiting, with flits back to back. The workload run measures these rates
 as follows.

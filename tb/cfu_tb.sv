@@ -1197,6 +1197,99 @@ module cfu_tb;
     end
   endtask
 
+  // Every command port is held while each channel gets the given number of
+  // reads, one to a slot, so that requests keep arriving behind the ones
+  // that wait. The channel of a position moves from slot to slot.
+  task automatic fill_held_queues(int count);
+    flit      item;
+    request_t value;
+    int       target;
+
+    drain("before the held command queues");
+    for (int ch = 0; ch < CHANNELS; ch++) cmd_policy[ch] = READY_HOLD;
+    for (int group = 0; group < CHANNELS / 4; group++) begin
+      item = source.blank();
+      for (int slot = 0; slot < count; slot++) begin
+        for (int position = 0; position < 4; position++) begin
+          target = 4 * group + (position + slot) % 4;
+          value  = source.request(OP_READ, target);
+          item.put(slot, position, value);
+          source.take(value);
+        end
+      end
+      send(item);
+    end
+    wait_edges(40);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (sb.cmd_expected[ch].size() != count)
+        sb.error($sformatf("channel %0d holds %0d of %0d requests behind a held command port",
+                           ch, sb.cmd_expected[ch].size(), count));
+
+    // release at random, then drain
+    for (int ch = 0; ch < CHANNELS; ch++) cmd_policy[ch] = READY_RANDOM;
+    cmd_ready_percent = 50;
+    wait_edges(20);
+    drain("after the held command queues");
+  endtask
+
+  // The write ports of a few channels are held until every line of theirs
+  // waits in the unit, then released together. Two ports can deliver four
+  // lines every 8 cycles, so the rate of three applies from two ports up.
+  // The window ends when the first port runs dry, while all still had lines.
+  task automatic release_held_writes(int channels [], int flits_each);
+    int     sent;
+    int     held;
+    int     waiting;
+    int     delivered;
+    bit     all_busy;
+    longint start;
+    real    rate;
+    string  names;
+
+    drain("before the held write ports");
+    names = "";
+    foreach (channels[i]) begin
+      wr_policy[channels[i]] = READY_HOLD;
+      names = {names, i == 0 ? "" : ", ", $sformatf("%0d", channels[i])};
+    end
+    foreach (channels[i]) begin
+      sent = 0;
+      while (sent < 3 * flits_each) begin
+        while (source.cmd_credit[channels[i]] == 0) @(posedge clk_core);
+        held = source.line_credit[channels[i]];
+        send(source.structured(3, 0, channels[i]));
+        sent += held - source.line_credit[channels[i]];
+      end
+    end
+    wait_edges(40);
+
+    waiting = 0;
+    foreach (channels[i]) waiting += sb.wr_expected[channels[i]].size();
+    foreach (channels[i]) wr_policy[channels[i]] = READY_ALWAYS;
+    start = edge_count;
+    do begin
+      @(posedge clk_core);
+      all_busy = 1;
+      foreach (channels[i]) all_busy = all_busy && sb.wr_expected[channels[i]].size() > 0;
+    end while (all_busy && edge_count - start < 2000);
+    delivered = waiting;
+    foreach (channels[i]) delivered -= sb.wr_expected[channels[i]].size();
+    rate = 8.0 * real'(delivered) / real'(edge_count - start);
+    $display("write ports %s released with %0d lines waiting: %0d lines in %0d cycles, %0.2f per 8 cycles",
+             names, waiting, delivered, edge_count - start, rate);
+    if (rate < 3.0)
+      sb.error($sformatf("released write ports %s delivered %0.2f lines per 8 cycles", names, rate));
+
+    // again, released at random
+    foreach (channels[i]) wr_policy[channels[i]] = READY_HOLD;
+    foreach (channels[i]) send(source.structured(3, 0, channels[i]));
+    wait_edges(40);
+    foreach (channels[i]) wr_policy[channels[i]] = READY_RANDOM;
+    wr_ready_percent = 50;
+    wait_edges(60);
+    drain("after the held write ports");
+  endtask
+
   // ==========================================================================
   // Tests
   // ==========================================================================
@@ -1766,6 +1859,15 @@ module cfu_tb;
     scatter_percent   = 0;
     generator         = GENERATE_RANDOM;
     register_traffic(cycles);
+
+    // write ports held with their buffers full
+    release_held_writes('{6, 1, 10}, 4);
+    release_held_writes('{6, 3}, 4);
+    release_held_writes('{0, 11}, 4);
+    release_held_writes('{1, 10}, 4);
+    release_held_writes('{2, 9}, 4);
+    release_held_writes('{4, 7}, 4);
+    release_held_writes('{5, 8}, 4);
   endtask
 
   task automatic test_cmd_hold();
@@ -1797,6 +1899,12 @@ module cfu_tb;
     if (sb.rx_cycles_per_flit() > 8.0) sb.error("the inbound link slowed while a controller held its commands");
     if (rate < 2.5) sb.error("write lines slowed while a controller held its commands");
     source.favour_channel = -1;
+
+    // queues filled behind held ports, full and nearly full
+    fill_held_queues(QUEUE_DEPTH);
+    fill_held_queues(QUEUE_DEPTH - 1);
+    fill_held_queues(QUEUE_DEPTH);
+    fill_held_queues(QUEUE_DEPTH - 2);
   endtask
 
   task automatic test_registers();
