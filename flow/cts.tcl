@@ -262,17 +262,23 @@ foreach iterm $sram_pins {
     set input [$buffer findITerm A]
     incr index
 
+    # Where no tap in reach comes within the tolerance, the reach is doubled,
+    # up to twice, since a longer stub costs less than a missed offset.
     set guess $stage_guess
     set tried {}
     set best {}
-    for {set attempt 0} {$attempt < 6} {incr attempt} {
+    for {set attempt 0} {$attempt < 12} {incr attempt} {
+        set widen [expr {$attempt < 6 ? 1.0 : ($attempt < 9 ? 2.0 : 4.0)}]
+        if {$attempt == 6 || $attempt == 9} {
+            set tried {}
+        }
         set choice {}
         foreach candidate $candidates {
             lassign $candidate net arrival
             if {$net in $tried} {
                 continue
             }
-            set reach [expr {[$net getNonDefaultRule] eq "NULL" ? $tap_reach : $trunk_reach}]
+            set reach [expr {$widen * ([$net getNonDefaultRule] eq "NULL" ? $tap_reach : $trunk_reach)}]
             if {[distance_to_net $net $bx $py] > $reach} {
                 continue
             }
@@ -282,6 +288,10 @@ foreach iterm $sram_pins {
             }
         }
         if {![llength $choice]} {
+            if {$attempt < 9} {
+                set attempt [expr {$attempt < 6 ? 5 : 8}]
+                continue
+            }
             break
         }
         set net [lindex $choice 0]
