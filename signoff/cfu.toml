@@ -57,6 +57,11 @@ reason = "scan flip-flops replace the plain ones and the chains are stitched aft
 # ==============================================================================
 
 [[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk_core to clk_reg flip-flops; they carry data only in scan shift"
+
+[[allow]]
 what   = "unread_input"
 names  = ["reg_addr[0]", "reg_addr[1]"]
 reason = "reg_addr is a byte address of 32-bit words, and the register block ignores its low two bits"
