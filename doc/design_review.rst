@@ -39,22 +39,24 @@ R7    medium   A controller holding ``chN_cmd_ready`` for   Per-channel command 
                its write data filled its queue and stalled  shared request buffer, so the link never     held write, link at 8.00 cycles a flit);
                the decoder ahead of the data slots, and     stalls on a full queue.                      the message-level Murphi model's
                every channel stopped.                                                                    deadlock check.
-R8    high     A 472 um trunk plus gate and buffer levels   The tree is rooted at the east pin with a    Trial tree at placement: 334.9 ps (over
-               gave about 365 ps of insertion against 350.  fast trunk, banks one gate and one buffer    the 320 ps trial target, run 002);
-                                                            below their tap.                             routed check still to run.
-R9    high     Late SRAM clock offsets added to a hold need SRAM clock pins take an early offset from a  Offset schedule and hold-buffer share
-               at 3,744 SRAM inputs and took hold buffers   higher tap, and their hold buffers are       scripts on the routed layout; still to
-               to 11.9% of cell area.                       budgeted.                                    run.
-R10   medium   Port registers within the 80 ps skew budget  Port registers are balanced within 40 ps of  Sign-off's clocks check; still to run.
-               could sit 62 ps from their mean, beyond      their mean at SS and FF.
-               sign-off's 5% of the period.
+R8    high     A 472 um trunk plus gate and buffer levels   The tree is rooted at the east pin, clock    Trial tree at placement: 334.9 ps (over
+               gave about 365 ps of insertion against 350.  gates are sized to their banks and the       the 320 ps trial target, run 002); tree
+                                                            muxes are SLVT; a hand-built M6 trunk was    stage 310.6 ps and 328.4 ps after
+                                                            tried and was slower (run 003).              routing (run 006, check-insertion).
+R9    high     Late SRAM clock offsets added to a hold need SRAM clock pins take an early offset from a  check-offsets (every SRAM clock within
+               at 3,744 SRAM inputs and took hold buffers   higher tap, and their hold buffers are       7.6 ps of -30 or -50 ps) and
+               to 11.9% of cell area.                       budgeted.                                    check-hold-buffers (5.22%), run 006.
+R10   medium   Port registers within the 80 ps skew budget  Port registers are balanced within 40 ps of  Tree report of run 006 (19.9 ps at SS,
+               could sit 62 ps from their mean, beyond      their mean at SS and FF.                     22.6 ps at FF) and sign-off's clocks
+               sign-off's 5% of the period.                                                              check.
 R11   medium   Size was judged at synthesis, but port,      ``QUEUE_DEPTH`` is set on the count          First synthesis record (run 001):
                clock and hold buffers add about 16,000      projected to placement.                      projection about 70,200 at depth 6,
                cells after it.                                                                           over the 48,000 target; placed count
-                                                                                                         69,632 (run 002).
+                                                                                                         69,632 (run 002) and 68,551 for the
+                                                                                                         frozen RTL (run 006).
 R12   medium   Only M6 runs along the strip over the        Each return lane is an AND-OR chain that     Global-route congestion map of the
                macros, and one return bus per channel       every tile merges into, using M6 over the    placement runs: no overflow against
-               needed about 1,536 wires at the centre.      macros and M4 and M6 in the centre band.     physical tracks (run 002).
+               needed about 1,536 wires at the centre.      macros and M4 and M6 in the centre band.     physical tracks (runs 002 to 006).
 S1    high     A repack slot freed after its second read    Each slot pair's tag is copied into a        Repack-full run: ``d2d_tx_ready`` held
                was reused before the trailer left, so the   register when the pair is assigned, and the  low until all 64 line slots are taken,
                trailer carried the new line's tag.          trailer is built from those registers.       then every tag checked.

@@ -20,7 +20,7 @@ The figures of each stage are given in the next table.
 =================== ================== ================== ==================
 Item                Placement          Trial tree         Global route
 =================== ================== ================== ==================
-Core                475.686 x 119.880 um, die 477.846 x 122.040 um
+Core um             475.686 x 119.880  475.686 x 119.880  475.686 x 119.880
 Utilization         54.14%             54.55%             54.55%
 Placed cells        69,632             70,467             70,467
 Cell area           11,077 um2         11,311 um2         11,311 um2
