@@ -26,6 +26,10 @@ Run   Record                            Stage       WNS ps  TNS ps  Hold   Overf
 005   ``005_final_layout.rst``          global rte  +14.1   0       +10.1  0        .     .
 005   ``005_final_layout.rst``          routed      +9.9    0       +3.4   0        0     12,022
 005   ``005_final_layout.rst``          sign-off    +15.8   0       +1.3   .        .     .
+006   ``006_rtl_freeze_layout.rst``     placement   -29.3   -29     .      .        .     10,962
+006   ``006_rtl_freeze_layout.rst``     clock tree  +47.4   0       +10.0  .        .     11,482
+006   ``006_rtl_freeze_layout.rst``     routed      +40.9   0       -0.4   0        0     11,775
+006   ``006_rtl_freeze_layout.rst``     ECO         +40.5   0       +10.1  0        0     11,877
 ===== ================================= =========== ======= ======= ====== ======== ===== ========
 
 A dot marks a figure that the stage does not give.
