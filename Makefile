@@ -70,7 +70,7 @@ ci:
 SIGNOFF_CI_OUT ?= build/signoff/ci
 
 signoff-ci:
-	signoff run signoff/cfu.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI_OUT)
+	signoff run signoff/cfu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI_OUT)
 
 # ==============================================================================
 # Synthesis
