@@ -687,6 +687,16 @@ likely worst place. If the sign-off IR analysis with the workload's
 activity finds it over the limit, the M6 and M7 pitch is halved over that
 column.
 
+The estimate above takes the grid as fed along every M9 strap. The sign-off
+analysis of run 006, fed at the bump points of section 8.2 with the
+workload's 167 mW, found 90.6 mV (12.9%) on VDD at the repack macros and
+99.8 mV (14.3%) on VSS at the north edge, where the nearest VSS bumps lie
+40 um away. The current of each bump then spreads through single 1.6 um M9
+and M8 straps, at about 0.25 ohm/um, which the estimate left out. The grid
+above M6 needs wider and denser straps, and each bump pad needs modelling as
+the strap length under it rather than a point, before the limit can be
+met.
+
 9 Clock tree
 ================================================================================
 
