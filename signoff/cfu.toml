@@ -5,6 +5,10 @@
 include = ["signoff/cfu.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
+# The timing audits of the routed layout run single-threaded for over an
+# hour at 75,000 cells, past the default time-out.
+patience = 3
+
 [files]
 synth = "build/synth/cfu_synth.v"
 def   = "build/pnr/final.def"
