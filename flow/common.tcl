@@ -1,5 +1,5 @@
 # ==============================================================================
-# common.tcl : libraries, corner and helpers for the layout stages
+# common.tcl : libraries, corner and procedures of the layout stages
 # ==============================================================================
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]

@@ -57,7 +57,7 @@ package cfu_ref_model;
   localparam int DROP_EVENT_SLACK = 8;
 
   // ==========================================================================
-  // Field helpers
+  // Field access
   // ==========================================================================
 
   function automatic logic [1:0] request_opcode(request_t request);
