@@ -16,8 +16,8 @@ signoff/power_sources.toml.
 ================================================================================
 
 The first run ended with the verdict below. The second run was stopped
-before its timing audits ended, after the checks that the next table gives
-for it.
+while its timing audits ran, after the checks that the next table gives for
+it.
 
 ::
 
@@ -58,9 +58,8 @@ power       pass            pass            167 mW for the workload (first run)
 ir          fail            fail            12.9% on VDD, 14.4% on VSS (limit 3%)
 mutants     pass            pass            29 of 30 and 20 of 20; first run 26 of
                                             30 with the bench before its last cases
-routing     pass            not reached     first run: no router marker, open or
-                                            short
-drc         fail            not reached     first run: 28 markers of M4.S.2
+routing     pass            pass            no router marker, open or short
+drc         fail            fail            28 markers of M4.S.2 in both runs
 sdc         time-out        not reached     audit not finished after 60 minutes
 constrained time-out        not reached     the same audit
 exceptions  time-out        not reached     the same audit
