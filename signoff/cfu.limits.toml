@@ -86,3 +86,10 @@ max = 5
 [[goal]]
 figure = "bench_read_latency_max"
 max = 6
+
+# Outline fixed at RTL freeze: core 473.418 x 119.880 um from 52% utilization,
+# die 475.578 x 122.040 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 58040
