@@ -44,8 +44,13 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width  -pitch $m5_pitch  -offset [expr {$m5_pitch / 4}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width  -pitch $m6_pitch  -offset [expr {$m6_pitch / 4}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width  -pitch $m7_pitch  -offset [expr {$m7_pitch / 4}]
-add_pdn_stripe -grid core -layer M8 -width $top_width -pitch $top_pitch -offset [expr {$top_pitch / 4}]
-add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $top_pitch -offset [expr {$top_pitch / 4}]
+
+# M8 and M9 carry no signals, so their straps are as wide and as close as the
+# deck allows: each bump pad's current then spreads through a dense mesh
+# rather than along single straps.
+set top_spacing [expr {$top_pitch / 2 - $top_width}]
+add_pdn_stripe -grid core -layer M8 -width $top_width -pitch $top_pitch -spacing $top_spacing -offset [expr {$top_spacing / 2}]
+add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $top_pitch -spacing $top_spacing -offset [expr {$top_spacing / 2}]
 
 # The default via arrays between M6 and M7 and between M8 and M9 stand closer
 # than the deck allows, so their cut pitch is set.

@@ -73,9 +73,9 @@ set m5_pitch               5.4
 set m6_width               0.288
 set m6_pitch               5.4
 set m7_width               0.544
-set m7_pitch               21.6
-set top_width              1.6
-set top_pitch              21.6
+set m7_pitch               10.8
+set top_width              2.0
+set top_pitch              6.0
 set v6_cut_pitch           0.078
 set v8_cut_pitch           0.114
 
