@@ -9,7 +9,8 @@ The plan was reviewed against the requirements by passes that had no part in
 writing it, each working concrete cases through the plan. Every finding below
 was shown with a failing case. The table gives the case, its severity, the fix
 that the design now carries and the test or run that covers it. R1 to R12 come
-from the first review and S1 to S5 from a second reading of the plan.
+from the first review, S1 to S5 from a second reading of the plan, and G1 to
+G7 from the review of the changed power grid (plan, section 8).
 
 ===== ======== ============================================ ============================================ ==========================================
 Item  Severity Failing case                                 Fix                                          Covered by
@@ -75,4 +76,25 @@ S4    medium   Round-robin lane arbitration could hold a    Each lane grants the
 S5    medium   A two-entry outbound buffer fed only from    The outbound buffer has four entries and     Workload run (``tx_cycles_per_flit``
                registered occupancy gave two beats every    counts reads in flight; three entries were   8.000) and backpressure run.
                three cycles.                                shown to give only three beats in four.
+G1    high     Every V7 under a horizontal M8 strap is      None in the grid. Sign-off's DRC passes      Sign-off DRC of run 007 (7,650 such
+               marked by V7.M8.AUX.2, since the deck        this class as one that stock blocks show,    markers, check passed) and of the new
+               checks V7 against vertical M8 edges only.    as it did with the old grid.                 layout.
+G2    high     Every cut under a 0.544 um M7 strap is       None in the grid, for the same reason as     Sign-off DRC of run 007 (5,584 such
+               marked by V6.M7.AUX.2, which wants the cut   G1.                                          markers, check passed) and of the new
+               as wide as the M7 strap.                                                                  layout.
+G3    medium   The drop estimate took each bump's share     The estimate is kept as a first check and    Sign-off IR analysis of the new grid on
+               as a disc fed over the whole pad; a grid     the grid is judged by sign-off's analysis,   the routed database of run 006: 18.1 mV
+               solve with the repack column at four times   which includes the column.                   on VDD at the repack macros, 18.0 mV on
+               the density gives 16 to 20 mV there.                                                      VSS (limit 21 mV).
+G4    medium   The 3% holds only for the assumed bump       The integration notes fix the centred        Integration notes, section 1.1; sign-off
+               alignment; a grid 15 um lower loses margin   alignment as a requirement on the die, with  analyses the required alignment only.
+               and one row off the block fails.             the tolerance that keeps every pad's straps.
+G5    low      The text gave four cuts for V2 to V4 where   Text corrected; the table's figures stand.   Plan, sections 8.1 and 8.3.
+               the table used two, and the V8 pitch as a
+               deck requirement.
+G6    low      The M7 blockage left out the wider spacing   Figures corrected to 13% of the M7 tracks.   Plan, section 8.1; global route of the
+               next to wide metal.                                                                       new layout.
+G7    low      About 13% of the M7 pins at the north and    None: the straps end at the core edge and    Detailed routing of the new layout.
+               south edges face an M7 strap, twice as       the router jogs those pins on M6.
+               many as with the old pitch.
 ===== ======== ============================================ ============================================ ==========================================

@@ -7,11 +7,45 @@ Hulusi-CFU integration notes
 
 The channel fan-out unit is one flat hard block in ASAP7 that sits in the
 strip between the two rows of channel controllers of one D2D port. Its core
-is 475.686 x 119.880 um inside a die of 477.846 x 122.040 um, from the first
-floorplan, and the outline is frozen at RTL freeze. Signals use M2 to M7.
-The supply is taken from the die grid through the block's M9 straps (VDD
-and VSS, 1.6 um wide at 21.6 um pitch), and M8 and M9 carry only the power
-grid. What is seen at the ports is specified in the interface specification.
+is 473.418 x 119.880 um inside a die of 475.578 x 122.040 um, frozen at RTL
+freeze. Signals use M2 to M7, and M8 and M9 carry only the power grid. What
+is seen at the ports is specified in the interface specification.
+
+1.1 Supply
+--------------------------------------------------------------------------------
+
+The block takes VDD and VSS from the die's microbumps through its M9 straps,
+which are its supply pins. M8 and M9 form a mesh of alternating VDD and VSS
+straps, 2 um wide with 1 um between them, so each net has a strap every
+6 um on both layers. The analysis of the static drop rests on the bump map
+and alignment in the next table, which are requirements on the die.
+
+=========================== ====================================================
+Item                        Requirement
+=========================== ====================================================
+bump pitch                  55 um in both directions
+supply pattern              VDD and VSS alternate in a checkerboard, so each
+                            net has a bump every 110 um along a row and the
+                            rows of one net are offset by 55 um
+pad                         20 um square at least, with vias down to every
+                            block M9 strap of its net that lies under it
+alignment                   the bump grid is centred on the block within
+                            2 um: bump centres at x = 17.789 + 55 i and
+                            y = 33.52 + 55 j um in the block's coordinates
+                            (i from 0 to 8, j 0 or 1), VDD where i + j is
+                            even, so that instances of the block stand a
+                            multiple of 55 um apart
+drop inside the block       3% of the supply on each rail at the workload's
+                            power, the block's share of the drop budget
+drop above the block        the die grid and bumps take their own share, which
+                            adds to the block's
+=========================== ====================================================
+
+With the grid centred, every point of the block lies within about 80 um of
+a bump of each net. At the other phase of the checkerboard VDD and VSS swap
+bumps, and since both nets have the same strap pattern, the drop of each
+rail is expected to become that of the other. Sign-off analysed the phase
+in the table only.
 
 2 Ports and pin sides
 ================================================================================

@@ -666,9 +666,11 @@ pairs is the most crowded place, and global route shows no overflow there
 8.1 Structure
 --------------------------------------------------------------------------------
 
-The die grid feeds the block from above through its M9 straps, which are
-the block's supply pins. The layers of the grid are listed in the next
-table.
+The die feeds the block from bump pads that land on its M9 straps, which are
+the block's supply pins. Signals route on M2 to M7, so M8 and M9 carry only
+the grid, and both are a dense mesh of alternating VDD and VSS straps as
+wide (2 um) and as close (1 um apart) as the rule deck allows. The layers of
+the grid are listed in the next table.
 
 ====== =========== ======== ========= ===========================================
 Layer  Direction   Width    Pitch     Use
@@ -678,24 +680,41 @@ M5     vertical    0.12     5.4       straps over the cells, and over the
                                       write-buffer macros' M4 supply stripes
 M5     vertical    0.12     2.7       over the repack macros' M4 stripes
 M6     horizontal  0.288    5.4       straps over the whole core
-M7     vertical    0.544    21.6      straps over the whole core
-M8     horizontal  1.6      21.6      top straps
-M9     vertical    1.6      21.6      top straps and supply pins
+M7     vertical    0.544    10.8      straps over the whole core
+M8     horizontal  2.0      6.0       mesh, 1 um between VDD and VSS
+M9     vertical    2.0      6.0       mesh and supply pins, 1 um between VDD
+                                      and VSS
 ====== =========== ======== ========= ===========================================
 
-Widths and pitches are in um, and the pitch is that of one net's straps. The
-vias between M6 and M7 and between M8 and M9 are set to the cut pitch that
-the rule deck requires (0.078 and 0.114 um). Well taps stand every 25 um.
+Widths and pitches are in um, and the pitch is that of one net's straps.
+Every crossing of two straps of one net carries a via array that fills the
+crossing. The arrays between M6 and M7 use a cut pitch of 0.078 um and those
+between M8 and M9 one of 0.114 um, since the default arrays break the deck's
+V6 and V8 spacing. Those between M7 and M8 use the default pitch, which meets
+V7's 45 nm spacing. Well taps stand every 25 um.
 
-8.2 Feed points
+The M7 straps block about 13% of the M7 tracks, counting the wider spacing
+next to wide metal, where signals filled about 13% of them in run 006
+(114 mm of wire). M6 keeps its pitch, because it
+carries the spine and return lanes along the strip over the macros and is
+the most used signal layer (329 mm, 37% of its tracks). The repack column draws about four times the
+current density of the rest, and its M6 spans are shortened by the halved
+M7 pitch instead of denser M6 straps, as section 8.3 shows.
+
+8.2 Bumps and feed points
 --------------------------------------------------------------------------------
 
-Sign-off does not feed the grid over every M9 strap, because that would
-model a die grid of zero resistance. The die's microbumps stand on a 55 um
-grid over the block, with VDD and VSS bumps alternating along each row, and
-each bump lands on the block's M9 strap beneath it. Sign-off therefore
-takes one feed point for each bump, on the nearest M9 strap of the bump's
-net, in rows 55 um apart: 9 points on VDD and 8 on VSS. The points are
+The die's microbumps stand on a 55 um grid with VDD and VSS alternating in a
+checkerboard, and each bump lands on a 20 um square pad whose vias reach
+every M9 strap of its net beneath it. The block is placed so that the bump
+grid is centred on it: the pads that lie wholly on the die are the 2 rows
+and 9 columns at y = 33.52 and 88.52 um and x = 17.789 + 55 i um, in the
+block's coordinates, with VDD where the row and column indices add up to an
+even number. Each rail thus has 9 bumps. The integration notes state this
+alignment as a requirement on the die, because the analysis rests on it.
+
+Sign-off feeds each rail at points every 3 um along each M9 strap of the net
+that lies wholly under one of its pads (189 points a rail). The points are
 generated from the routed DEF by ``scripts/power_sources.py`` into
 ``signoff/power_sources.toml``. The die grid's own drop between the bumps
 and the block is the die level's share of the drop budget, and is not
@@ -704,13 +723,13 @@ counted here.
 8.3 Static drop
 --------------------------------------------------------------------------------
 
-The limit is 3% of 0.63 V, 18.9 mV on each rail. The macros draw 7.9 mA
-(write buffer) and 4.8 mA (repack) each, 114 mA in all. The cells are taken
-at an allowance of 100 mW until the workload run's activity gives their
-figure, which is 4.3 uA/um2 over the 37,200 um2 outside the macros. Each
-segment carries a load spread along it and is fed at both ends, so its drop
-is j R L^2 / 8. The terms on one rail are given in the next table, with the
-via cut counts assumed.
+Sign-off analyses the drop at 0.7 V with the workload's activity, so the
+limit of 3% is 21 mV on each rail. The workload gives 167 mW (run 007),
+0.239 A a rail, or 4.2 uA/um2 over the core on average. The repack column
+(four macros at 3 mW each and the repack logic around them) draws about four
+times that. The terms on one rail at the average density are given in the
+next table. A strap segment with a spread load fed at both ends drops
+j R L^2 / 8. The via cut counts are those assumed in the table.
 
 =================================== =========================== ==========
 Segment                             Load and resistance         Drop (mV)
@@ -719,31 +738,29 @@ M1 and M2 rails, 5.4 um spans       2.3 uA/um, 27.9 ohm/um      0.23
 V2 to V4 at each rail crossing      12 uA, 46 ohm, 2 cuts       0.29
 M5 straps, 5.4 um spans             23 uA/um, 3.9 ohm/um        0.32
 V5 at each M5 and M6 crossing       124 uA, 12 ohm, 4 cuts      0.37
-M6 straps, 21.6 um spans            23 uA/um, 1.3 ohm/um        1.77
-V6 at each M6 and M7 crossing       500 uA, 8.2 ohm, 4 cuts     1.02
-M7 straps, 21.6 um spans            92 uA/um, 0.74 ohm/um       3.96
-V7 at each M7 and M8 crossing       2.0 mA, 8.2 ohm, 8 cuts     2.04
-M8 straps, 21.6 um spans            92 uA/um, 0.25 ohm/um       1.34
-V8 at each M8 and M9 crossing       2.0 mA, 6.3 ohm, 16 cuts    0.78
-total                               .                           12.1
+M6 straps, 10.8 um spans            23 uA/um, 1.32 ohm/um       0.44
+V6 at each M6 and M7 crossing       250 uA, 8.2 ohm, 4 cuts     0.51
+M7 straps, 6.0 um spans             46 uA/um, 0.74 ohm/um       0.15
+V7 at each M7 and M8 crossing       280 uA, 8.2 ohm, 8 cuts     0.29
+M8 and M9 mesh from the pads        26.5 mA a bump, 1.2 ohm/sq  4.6
+total                               .                           7.2
 =================================== =========================== ==========
 
-M8 and M9 are taken at no more than M7's 0.40 ohm per square. The write
-buffers draw 5.1 uA/um2, close to the cells. The repack macros draw 17
-uA/um2, four times as much, over a small area, so the centre column is the
-likely worst place. If the sign-off IR analysis with the workload's
-activity finds it over the limit, the M6 and M7 pitch is halved over that
-column.
+The mesh term takes each bump's share of the block (6,306 um2) as a disc of
+44.8 um radius fed over a disc of the pad's area (11.3 um radius). Its drop
+is I Rs / 2 pi (ln(R / r0) - 1/2 (1 - r0^2 / R^2)), with Rs the sheet
+resistance of one net's straps, 0.401 ohm/sq times 6.0 / 2.0 in each
+direction. At the block's corners a bump serves ground up to 80 um away,
+which raises that term to about 7.5 mV. In the repack column the terms from
+M6 to V7 grow fourfold, to about 5.6 mV. The worst point is therefore
+expected at the repack column or a corner, at 10 to 13 mV, within the 21 mV
+limit.
 
-The estimate above takes the grid as fed along every M9 strap. The sign-off
-analysis of run 006, fed at the bump points of section 8.2 with the
-workload's 167 mW, found 90.6 mV (12.9%) on VDD at the repack macros and
-99.8 mV (14.3%) on VSS at the north edge, where the nearest VSS bumps lie
-40 um away. The current of each bump then spreads through single 1.6 um M9
-and M8 straps, at about 0.25 ohm/um, which the estimate left out. The grid
-above M6 needs wider and denser straps, and each bump pad needs modelling as
-the strap length under it rather than a point, before the limit can be
-met.
+The grid of run 006, with 1.6 um M8 and M9 straps 21.6 um apart and one
+feed point for each bump, dropped 90.6 mV (12.9%) on VDD and 99.8 mV
+(14.3%) on VSS (run 007). There each bump's 26 mA entered one strap and ran
+along it to the next crossing, which cost about 35 mV next to the bump, and
+one VSS bump near the north-west corner was missing from the feed points.
 
 9 Clock tree
 ================================================================================
