@@ -443,6 +443,15 @@ reset. FLITS_IN counts headers transferred on ``d2d_rx`` and FLITS_OUT counts
 trailers transferred on ``d2d_tx``. A counter's read returns a value that it
 held within the read's own handshake.
 
+A read of a core register that starts while the core is running takes the
+register's value in clk_core before the last two clk_reg cycles ahead of the
+edge at which ``reg_ack`` rises, and holds it until that edge. A core reset
+whose first clk_core edge falls within those two cycles therefore does not
+change the result, which is a value that the register held before the
+reset. A core reset that begins earlier in the read makes it return 0. Where
+the reset's first edge lies within one clk_core cycle of the start of those
+two cycles, either result is allowed.
+
 A write to CREDIT_WAIT reaches the core within 16 clk_reg cycles after
 ``reg_ack``. The new value applies to credits that begin to wait after it
 arrives.
