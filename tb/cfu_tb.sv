@@ -779,6 +779,34 @@ module cfu_tb;
 
   initial for (int i = 0; i < SNAPSHOT_COUNTERS; i++) snapshot[i] = 0;
 
+  // core reset fall, its first edge and the counts before it
+  realtime        reset_fall_time     = -1.0;
+  realtime        reset_begin_time    = -1.0;
+  longint         reset_counts [SNAPSHOT_COUNTERS];
+  bit             reset_running       = 1'b0;
+  realtime        reg_rise_time [3]   = '{-1.0, -1.0, -1.0};
+
+  always @(posedge clk_reg) begin
+    reg_rise_time[2] = reg_rise_time[1];
+    reg_rise_time[1] = reg_rise_time[0];
+    reg_rise_time[0] = $realtime;
+  end
+
+  always @(negedge rst_core_n) begin
+    if (sb != null) begin
+      reset_fall_time  = $realtime;
+      reset_counts[0]  = sb.drop_format;
+      reset_counts[1]  = sb.drop_credit;
+      reset_counts[2]  = sb.drop_short;
+      reset_counts[3]  = sb.drop_orphan;
+      reset_counts[4]  = sb.flits_in;
+      reset_counts[5]  = sb.flits_out;
+      reset_running    = rx_running;
+      @(posedge clk_core);
+      reset_begin_time = $realtime;
+    end
+  end
+
   always @(negedge clk_reg) begin
     if (sb != null) begin
       reg_edge++;
@@ -807,14 +835,32 @@ module cfu_tb;
     settle_edge = settle;
   endfunction
 
+  // Called in the cycle that sees reg_ack, so reg_rise_time[0] is the edge
+  // at which it rose. A reset whose first edge has not come yet began after
+  // that edge.
+  function automatic int reset_phase(register_access access);
+    realtime border;
+    realtime begin_time;
+    if (access.write || !is_core_register(access.address) || !access.running_low) return RESET_NONE;
+    if (access.resets_high - access.resets_low != 1) return RESET_NONE;
+    begin_time = reset_begin_time < reset_fall_time ? $realtime : reset_begin_time;
+    border     = reg_rise_time[2];
+    if (begin_time > border + core_period) return RESET_LATE;
+    if (begin_time < border - core_period) return RESET_EARLY;
+    return RESET_NONE;
+  endfunction
+
   function automatic void check_counter(register_access access, int index, bit saturating);
     longint low;
     longint high;
     longint value;
+    string  span;
     low   = access.low[index];
-    high  = access.high[index];
+    high  = access.reset_phase == RESET_LATE ? reset_counts[index] : access.high[index];
     value = longint'(access.rdata);
-    if (access.resets_low != access.resets_high || access.in_reset_low || access.in_reset_high) begin
+    span  = access.reset_phase == RESET_LATE ? "from the read to the core reset" : "during the read";
+    if (access.reset_phase != RESET_LATE &&
+        (access.resets_low != access.resets_high || access.in_reset_low || access.in_reset_high)) begin
       // a core reset met the handshake, so a cleared count is allowed too
       if (access.rdata[31:16] != 0) sb.error($sformatf("register %h read %h across a core reset", access.address, access.rdata));
       return;
@@ -823,12 +869,12 @@ module cfu_tb;
       if (low > 65535) low = 65535;
       if (high > 65535) high = 65535;
       if (access.rdata[31:16] != 0 || value < low || value > high)
-        sb.error($sformatf("register %h read %0d, the count was %0d to %0d during the read",
-                           access.address, value, low, high));
+        sb.error($sformatf("register %h read %0d, the count was %0d to %0d %s",
+                           access.address, value, low, high, span));
     end else begin
       if (access.rdata[31:16] != 0 || ((value - low) % 65536 + 65536) % 65536 > high - low)
-        sb.error($sformatf("register %h read %0d, the count was %0d to %0d (modulo 65536) during the read",
-                           access.address, value, low, high));
+        sb.error($sformatf("register %h read %0d, the count was %0d to %0d (modulo 65536) %s",
+                           access.address, value, low, high, span));
     end
   endfunction
 
@@ -839,6 +885,7 @@ module cfu_tb;
     word      = {access.address[7:2], 2'b00};
     reset_met = access.resets_low != access.resets_high || access.in_reset_low || access.in_reset_high;
     limit     = word <= ADDR_CREDIT_WAIT ? REG_BLOCK_ACK_CYCLES : CORE_ACK_CYCLES;
+    access.reset_phase = reset_phase(access);
     if (access.cycles > limit)
       sb.error($sformatf("register %s of %h took %0d cycles, the limit is %0d",
                          access.write ? "write" : "read", access.address, access.cycles, limit));
@@ -851,6 +898,9 @@ module cfu_tb;
       return;
     end
 
+    if (access.reset_phase == RESET_EARLY && access.rdata !== 32'h0)
+      sb.error($sformatf("core register %h reads %h after a core reset early in the read", access.address, access.rdata));
+
     case (word)
       ADDR_ID:          if (access.rdata !== ID_VALUE) sb.error($sformatf("ID reads %h", access.rdata));
       ADDR_INFO:        if (access.rdata !== INFO_VALUE) sb.error($sformatf("INFO reads %h", access.rdata));
@@ -861,6 +911,9 @@ module cfu_tb;
       ADDR_CORE_STATUS: begin
         if (access.rdata[31:1] != 0)
           sb.error($sformatf("CORE_STATUS reads %h", access.rdata));
+        else if (access.reset_phase == RESET_LATE && access.rdata[0] !== reset_running)
+          sb.error($sformatf("CORE_STATUS reads %0d after a core reset late in the read, the core running state before it was %0d",
+                             access.rdata[0], reset_running));
         else if (!reset_met && access.running_low == access.running_high && access.rdata[0] !== access.running_low)
           sb.error($sformatf("CORE_STATUS reads %0d while the core running state was %0d", access.rdata[0], access.running_low));
         else if (access.in_reset_low && access.in_reset_high && access.rdata[0] !== 1'b0)
@@ -1451,12 +1504,47 @@ module cfu_tb;
     read_gap_percent  = 20;
     beat_gap_percent  = 10;
     generator         = GENERATE_RANDOM;
+
+    // core resets late in core register reads
+    wait_edges(300);
+    late_read_reset(ADDR_FLITS_IN);
+    wait_edges(300);
+    late_read_reset(ADDR_CORE_STATUS);
+
     for (int i = 0; i < 6; i++) begin
       wait_edges(rng.range(80, 240));
       short_core_reset(rng.range(1, 4));
     end
     wait_edges(300);
     drain("after the short core resets");
+  endtask
+
+  // The reset falls two core edges after the third register edge of the
+  // read, once the core has taken the value, and is held past reg_ack.
+  task automatic late_read_reset(logic [7:0] address);
+    register_access late;
+    int             waited;
+    late = new(1'b0, address, '0);
+    register_start(late);
+    while (!reg_req) @(posedge clk_core);
+    repeat (3) @(posedge clk_reg);
+    repeat (2) @(posedge clk_core);
+    #0.2;
+    rst_core_n = 1'b0;
+    core_resets++;
+    register_wait(late);
+    $display("register %h read %0d with a core reset late in the read", address, late.rdata);
+    if (late.reset_phase != RESET_LATE)
+      sb.error($sformatf("the core reset missed the last two register cycles of the read of %h", address));
+
+    repeat (2) @(posedge clk_reg);
+    core_release_request = 1;
+    waited = 0;
+    while (!rx_running && waited < CONFIG_LOAD_CYCLES + 2) begin
+      @(posedge clk_reg);
+      waited++;
+    end
+    if (!rx_running) sb.error("d2d_rx_ready did not rise after the core reset late in a register read");
   endtask
 
   // The reset is asserted after a rising edge and held for the given number

@@ -314,6 +314,11 @@ package cfu_tb_traffic;
 
   localparam int SNAPSHOT_COUNTERS = 6;
 
+  // where a core reset met a core register read
+  localparam int RESET_NONE  = 0;
+  localparam int RESET_EARLY = 1;
+  localparam int RESET_LATE  = 2;
+
   class register_access;
     bit          write;
     logic [7:0]  address;
@@ -331,16 +336,18 @@ package cfu_tb_traffic;
     int          resets_high;
     bit          in_reset_low;
     bit          in_reset_high;
+    int          reset_phase;
 
     function new(bit write, logic [7:0] address, logic [31:0] wdata);
-      this.write     = write;
-      this.address   = address;
-      this.wdata     = wdata;
-      this.rdata     = '0;
-      this.cycles    = 0;
-      this.hold      = 0;
-      this.done      = 0;
-      this.abandoned = 0;
+      this.write       = write;
+      this.address     = address;
+      this.wdata       = wdata;
+      this.rdata       = '0;
+      this.cycles      = 0;
+      this.hold        = 0;
+      this.done        = 0;
+      this.abandoned   = 0;
+      this.reset_phase = RESET_NONE;
     endfunction
   endclass
 
