@@ -896,11 +896,13 @@ and FF.
 The weaknesses of the verification that are known are listed below. Each
 was found by a mutant run, a debugging session or by reading the bench.
 
-- Three mutants survive the runs. A lost request from a read port's second
-  skid entry slows a single streaming port from two beats in three cycles
-  to four in seven, and the specification sets no per-port read rate, so no
-  run can fail on it. A status capture that reloads every cycle, and a lost
-  reset of the receive register's valid bit, change nothing at the ports.
+- Two mutants of an earlier mutant run are out of reach of the runs. A lost
+  request from a read port's second skid entry slows a single streaming
+  port from two beats in three cycles to four in seven, and the
+  specification sets no per-port read rate, so no run can fail on it. A lost
+  reset of the receive register's valid bit changes nothing at the ports.
+  The last mutant run caught 30 of 30 mutants, and 20 of 20 in control
+  logic.
 - The throughput figures of the workload run are taken over full outbound
   flits that follow each other, and an idle gap before a full flit counts
   in the figure. A legal change of the lane grant order once left the
