@@ -907,6 +907,11 @@ was found by a mutant run, a debugging session or by reading the bench.
   flits that follow each other, and an idle gap before a full flit counts
   in the figure. A legal change of the lane grant order once left the
   packer idle for 20 cycles and moved the figure to 8.067.
+- The workload run passes from the start that sign-off gives the simulator,
+  with every uninitialised bit at 1. From a start of zeros it measures 8.077
+  cycles per full outbound flit and fails, and so does one of six random
+  starts, at 8.179. Storage that no reset sets, in the unit or in the bench,
+  decides the figure, and the cause has not been traced.
 - Line latency under lane contention is not checked, since the
   specification's rule covers uncontended lines only, and the tag of an
   empty slot pair is not checked.
