@@ -340,14 +340,16 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_DIR)/done
 	grep -q "^SCAN PASS" $(SCAN_DIR)/shift.log
 	grep -c " 0 wrong" $(SCAN_DIR)/shift.log
 
-# Clock arrival at the registers and SRAM clock pins of the final layout
+# Clock arrival at the registers and SRAM clock pins of the final layout, and
+# the worst paths at the SRAM clock pins
 OWN_DIR       := build/own
 CLOCK_CORNERS ?= SS FF
 CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(OWN_DIR)/clock_latency_$(corner).csv)
+CLOCK_PATHS   := $(foreach corner,$(CLOCK_CORNERS),$(OWN_DIR)/clock_paths_$(corner).csv)
 
-$(OWN_DIR)/clock_latency_%.csv: $(LAYOUT_DIR)/10_final.odb scripts/clock_report.tcl
+$(OWN_DIR)/clock_latency_%.csv $(OWN_DIR)/clock_paths_%.csv: $(LAYOUT_DIR)/10_final.odb scripts/clock_report.tcl
 	mkdir -p $(OWN_DIR)
-	CORNER=$* OUT=$(abspath $@) $(LAYOUT_ENV) \
+	CORNER=$* OUT=$(abspath $(OWN_DIR)/clock_latency_$*.csv) PATHS=$(abspath $(OWN_DIR)/clock_paths_$*.csv) $(LAYOUT_ENV) \
 	    $(call pnr_run,scripts/clock_report.tcl,$(OWN_DIR)/clock_report_$*.log) > /dev/null \
 	    || (tail -20 $(OWN_DIR)/clock_report_$*.log; exit 1)
 

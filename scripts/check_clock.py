@@ -83,45 +83,55 @@ def check_skew(args, schedule):
     return passed
 
 
+# Offset of every scheduled pin from the mean of the unoffset registers, as
+# (name, pin, target, latency, offset, error), and that mean
+def achieved_offsets(latencies, schedule):
+    values = unoffset_registers(latencies, schedule)
+    nominal = sum(values) / len(values)
+    achieved = []
+    for kind, pin, latency in latencies:
+        row = scheduled(pin, schedule)
+        if row is not None:
+            offset = latency - nominal
+            achieved.append((row[0], pin, row[2], latency, offset, offset - row[2]))
+    return achieved, nominal
+
+
 def check_offsets(args, schedule):
     corner, latencies = read_latencies(args.latency[0])
     if corner != "SS":
         raise CheckError(f"offsets are judged at SS, the report is for {corner}")
-    values = unoffset_registers(latencies, schedule)
-    nominal = sum(values) / len(values)
+    achieved, nominal = achieved_offsets(latencies, schedule)
     passed = True
-    used = set()
-    achieved = []
     for name, pins, target in schedule:
         if abs(target) > OFFSET_RANGE:
             print(f"offsets: {name} targets {target:.1f} ps, beyond {OFFSET_RANGE:.0f} ps of nominal")
             passed = False
     for kind, pin, latency in latencies:
-        row = scheduled(pin, schedule)
-        if row is None:
-            if kind == "macro":
-                print(f"offsets: {pin} has no row in the schedule")
-                passed = False
-            continue
-        used.add(row[0])
-        offset = latency - nominal
-        error = offset - row[2]
+        if kind == "macro" and scheduled(pin, schedule) is None:
+            print(f"offsets: {pin} has no row in the schedule")
+            passed = False
+    for name, pin, target, latency, offset, error in achieved:
         ok = abs(error) <= OFFSET_TOLERANCE and abs(offset) <= OFFSET_RANGE
-        achieved.append((row[0], pin, row[2], latency, offset, error))
-        print(f"offsets: {pin:56s} {row[0]:12s} target {row[2]:7.1f} offset {offset:7.1f} "
+        print(f"offsets: {pin:56s} {name:12s} target {target:7.1f} offset {offset:7.1f} "
               f"error {error:6.1f} ps {'' if ok else 'FAIL'}")
         passed = passed and ok
+    used = {entry[0] for entry in achieved}
     for name, pins, target in schedule:
         if name not in used:
             print(f"offsets: the row {name} ({pins}) matches no pin")
             passed = False
     print(f"offsets: nominal insertion {nominal:.1f} ps at {corner}, tolerance {OFFSET_TOLERANCE:.0f} ps")
+
+    # Every corner's offsets go into the achieved table, though only SS is judged.
     if args.achieved:
         with open(args.achieved, "w", newline="") as text:
             writer = csv.writer(text)
-            writer.writerow(["name", "pin", "target_ps", "latency_ps", "offset_ps", "error_ps"])
-            for row in achieved:
-                writer.writerow([row[0], row[1]] + [f"{value:.1f}" for value in row[2:]])
+            writer.writerow(["corner", "name", "pin", "target_ps", "latency_ps", "offset_ps", "error_ps"])
+            for path in args.latency:
+                corner, latencies = read_latencies(path)
+                for row in achieved_offsets(latencies, schedule)[0]:
+                    writer.writerow([corner, row[0], row[1]] + [f"{value:.1f}" for value in row[2:]])
     return passed
 
 
