@@ -360,13 +360,37 @@ $(CLOCK_CHECKS): check-%: $(CLOCK_REPORTS) scripts/check_clock.py $(OFFSET_SCHED
 	python3 scripts/check_clock.py $* $(addprefix --latency ,$(CLOCK_REPORTS)) --schedule $(OFFSET_SCHEDULE) \
 	    $(if $(filter offsets,$*),--achieved $(OWN_DIR)/clock_offsets_achieved.csv)
 
+# The schedule's tables in the plan, from the clock reports of the final
+# layout. LAYOUT_RUN names the run that made that layout.
+LAYOUT_RUN    ?= 008
+SCHEDULE_DOC  := doc/plan.rst
+
+schedule: check-offsets $(CLOCK_PATHS) scripts/clock_schedule.py
+	python3 scripts/clock_schedule.py write --schedule $(OFFSET_SCHEDULE) --doc $(SCHEDULE_DOC) \
+	    --achieved $(OWN_DIR)/clock_offsets_achieved.csv $(addprefix --latency ,$(CLOCK_REPORTS)) \
+	    $(addprefix --paths ,$(CLOCK_PATHS)) --run "run $(LAYOUT_RUN)"
+
+check-schedule:
+	python3 scripts/clock_schedule.py check --schedule $(OFFSET_SCHEDULE) --doc $(SCHEDULE_DOC)
+
+# Each own check on a bad input of its own, where it must fail with exit 1
+# (a missed offset, a changed schedule, a Liberty model off the flat timing)
+expect_failure = python3 $(1); status=$$?; \
+    if [ $$status -eq 1 ]; then echo "failed as it should"; else echo "FAIL: exit $$status, not 1"; exit 1; fi
+
+check-bad-inputs:
+	@$(call expect_failure,scripts/check_clock.py offsets --latency tests/cases/clock_offsets_missed.csv \
+	    --schedule $(OFFSET_SCHEDULE))
+	@$(call expect_failure,scripts/clock_schedule.py check --schedule tests/cases/clock_offsets_changed.csv \
+	    --doc $(SCHEDULE_DOC))
+
 # Hold-buffer area and SLVT share of the final layout
 CELL_CHECKS := check-hold-buffers check-slvt
 
 $(CELL_CHECKS): check-%: $(LAYOUT_DIR)/10_final.odb scripts/check_cells.py
 	python3 scripts/check_cells.py $(subst -,_,$*) --def $(LAYOUT_DIR)/10_final.def
 
-.PHONY: $(CLOCK_CHECKS) $(CELL_CHECKS)
+.PHONY: $(CLOCK_CHECKS) $(CELL_CHECKS) schedule check-schedule check-bad-inputs
 
 # ==============================================================================
 # Sign-off

@@ -725,42 +725,106 @@ total at the far end                            320
 margin to the 350 ps limit                      30
 =============================================== ===========
 
-The routed tree reaches the unoffset registers at 314.7 ps at the latest,
-with a spread of 32.5 ps (run 004). All flip-flops without a planned offset
-must lie within 80 ps. The port registers have zero offset and are balanced
+The insertion and spread that the routed tree achieves are given with the
+offsets in section 9.2. All flip-flops without a planned offset must lie
+within 80 ps. The port registers have zero offset and are balanced
 within 40 ps of their mean at SS and at FF, inside the 44 ps (5% of the
 period) that sign-off allows.
 
 9.2 Offset schedule
 --------------------------------------------------------------------------------
 
-The SRAM clock pins are the only planned offsets, listed in the next table.
-Each hangs on a tap of its own with a buffer beside the pin, picked for its
-offset.
+The SRAM clock pins are the only planned offsets. Each hangs on a tap of its
+own with a buffer beside the pin, picked for its offset. The offsets follow
+from hold at FF. A macro input needs 50 ps of hold plus 8 ps of uncertainty.
+Its driving flip-flop gives about 20 ps of clock to output and the wire at
+least 5 ps, which leaves 33 ps to cover. A leaf-level tap gives about 30 ps,
+and only the repack macros at the centre reach an upper-level net within
+20 um, so the schedule asks for no more than that. Hold buffers cover the
+rest (33 of them at SRAM inputs in run 003). The macro inputs lose the offset from their setup slack, and the read
+paths, which carry a 240 ps derated clock to output, gain it.
 
-================== ====== ======== ========== ===================================
-Pins               Count  Offset   Tolerance  Path served
-================== ====== ======== ========== ===================================
-write buffers clk  12     -30 ps   20 ps      hold at the macro inputs (address,
-                                              enables, write data from the
-                                              spine tap), and the row read into
-                                              the write port
-repack wclk        4      -50 ps   20 ps      hold at the repack write inputs
-                                              from the lane write registers
-repack rclk        4      -50 ps   20 ps      slot read across the strip into
-                                              the outbound output buffer
-================== ====== ======== ========== ===================================
+Every offset must lie within 120 ps of nominal and be met within 20 ps after
+routing at SS, where nominal is the mean insertion of the flip-flops without
+a planned offset. ``make check-offsets`` judges this on the routed layout,
+and ``make check-bad-inputs`` shows it failing on a tree that misses an
+offset by 25 ps.
 
-The offsets follow from hold at FF. A macro input needs 50 ps of hold plus
-8 ps of uncertainty. Its driving flip-flop gives about 20 ps of clock to
-output and the wire at least 5 ps, which leaves 33 ps to cover. A leaf-level
-tap gives about 30 ps, and only the repack macros at the centre reach an
-upper-level net within 20 um, so the schedule asks for no more than that.
-Hold buffers cover the rest (33 of them at SRAM inputs in run 003). The
-macro inputs lose the offset from their setup slack, and the read paths,
-which carry a 240 ps derated clock to output, gain it. Every offset is
-within 120 ps of nominal and must be met within 20 ps after routing at SS.
-The routed layout meets each within 10.2 ps (run 004).
+.. begin generated clock tables
+
+The schedule lists every planned offset in the next table. Its rows are those of
+``doc/clock_offsets.csv``, which the clock tree stage reads.
+
+============ =============================================== ====== ==========================
+Offset       Clock pins                                      Target Path served
+                                                             ps
+============ =============================================== ====== ==========================
+wbuf_clk     u_inbound.g_channel[*].u_wbuf_ram.u_ram/clk     -30    hold at the write-buffer
+                                                                    inputs (address, enables,
+                                                                    write data) and the row
+                                                                    read into the write port
+repack_wclk  u_outbound.u_repack.g_macro[*].u_ram.u_ram/wclk -50    hold at the repack write
+                                                                    inputs from the lane write
+                                                                    registers
+repack_rclk  u_outbound.u_repack.g_macro[*].u_ram.u_ram/rclk -50    slot read from the repack
+                                                                    buffer across the strip
+                                                                    into the outbound output
+                                                                    buffer
+============ =============================================== ====== ==========================
+
+The offsets that the routed tree of run 008 achieves are given in the next
+table, in ps. Each offset counts from the mean insertion of the unoffset
+flip-flops at the same corner, and a range runs over the row's pins. The error
+is the largest distance of a pin's offset from its target.
+
+============ ==== ============== ======== ============== ============== ==============
+Offset       Pins Offset SS      Error SS Offset FF      Insertion SS   Insertion FF
+============ ==== ============== ======== ============== ============== ==============
+wbuf_clk     12   -37.6 to -26.8 7.6      -28.5 to -15.0 270.8 to 281.6 183.4 to 196.9
+repack_wclk  4    -53.3 to -50.0 3.3      -36.9 to -28.2 255.1 to 258.4 174.9 to 183.7
+repack_rclk  4    -55.9 to -50.0 5.9      -34.6 to -28.1 252.5 to 258.4 177.3 to 183.8
+============ ==== ============== ======== ============== ============== ==============
+
+The worst slack of each check at the scheduled pins, on the routed layout of
+run 008, is given in the next table. The slack without the offset is derived
+from each pin's achieved offset at that corner, not timed again. An early clock
+pin gains hold slack at the SRAM's inputs and setup slack at its outputs, and
+pays for it on the other two checks.
+
+============ ========================== ====== ====== ======== ==========
+Offset       Check                      Corner Effect Slack ps Without ps
+============ ========================== ====== ====== ======== ==========
+wbuf_clk     hold into the SRAM         FF     gains  14.8     -10.6
+wbuf_clk     setup into the SRAM        SS     pays   123.5    158.5
+wbuf_clk     hold out of the SRAM       SS     pays   127.8    165.4
+wbuf_clk     setup out of the SRAM      SS     gains  404.7    377.5
+repack_wclk  hold into the SRAM         FF     gains  18.2     -18.2
+repack_wclk  setup into the SRAM        SS     pays   381.5    432.8
+repack_rclk  hold into the SRAM         FF     gains  41.8     7.3
+repack_rclk  setup into the SRAM        SS     pays   290.1    341.6
+repack_rclk  hold out of the SRAM       SS     pays   146.5    200.1
+repack_rclk  setup out of the SRAM      SS     gains  222.0    170.5
+============ ========================== ====== ====== ======== ==========
+
+The clk_core tree of run 008 gives the figures in the next table, over 15,995
+unoffset flip-flops and the 523 flip-flops on the D2D port paths, whose
+insertion the adapter matches.
+
+====================================== ============== ============== =========
+Figure                                 SS ps          FF ps          Limit ps
+====================================== ============== ============== =========
+Insertion, latest unoffset flip-flop   328.4          234.7          350 at SS
+Insertion, mean of unoffset flip-flops 308.4          211.9          .
+Skew among unoffset flip-flops         38.6           39.1           80
+Insertion, D2D port registers          301.4 to 321.3 202.6 to 223.4 .
+Insertion, D2D port registers, mean    310.5          214.3          .
+====================================== ============== ============== =========
+
+These tables are written by ``scripts/clock_schedule.py`` (``make schedule``)
+from the schedule and the clock reports of the routed layout, and ``make
+check-schedule`` holds the first table to the schedule.
+
+.. end generated clock tables
 
 9.3 Other clocks
 --------------------------------------------------------------------------------
