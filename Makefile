@@ -225,16 +225,29 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/10_final.odb scripts/merge_gds.py
 	    $(addprefix --black-box ,$(GDS_BLACK_BOXES)) --out $@ > $(LAYOUT_DIR)/gds.log 2>&1 \
 	    || (tail -20 $(LAYOUT_DIR)/gds.log; exit 1)
 
-# Abstract, timing models, netlist and constraints, one session a corner
+# Abstract, timing models, netlist, parasitics and constraints of the final
+# layout in VIEWS_DIR. Each corner's model is written in a session of its
+# own, and the constraints in one more.
 VIEWS_DIR    ?= build/views
-VIEW_CORNERS ?= SS FF
+VIEW_CORNERS ?= SS TT FF
+VIEW_ENV      = VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(LAYOUT_ENV)
 
-views: $(LAYOUT_DIR)/10_final.odb flow/views.tcl
+views: gds
+	@$(MAKE) --no-print-directory views-write
+
+# $(call view_session,SCRIPT,LOG,SETTINGS)
+view_session = $(3) $(VIEW_ENV) $(call pnr_run,$(1),$(2)) > /dev/null || { tail -20 $(2); exit 1; }
+
+views-write:
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(LAYOUT_ENV) \
-	        $(call pnr_run,flow/views.tcl,$(LAYOUT_DIR)/views_$$corner.log) > /dev/null \
-	        || { tail -20 $(LAYOUT_DIR)/views_$$corner.log; exit 1; }; \
+	    $(call view_session,flow/views.tcl,$(LAYOUT_DIR)/views_$$corner.log,VIEW_CORNER=$$corner); \
+	    cp -L $(LAYOUT_DIR)/10_final.$$corner.spef $(VIEWS_DIR)/cfu_$$corner.spef; \
 	done
+	$(call view_session,flow/views.tcl,$(LAYOUT_DIR)/views_constraints.log,VIEW_WRITES=constraints)
+	rm -rf $(VIEWS_DIR)/work
+
+.PHONY: views-write
 
 # ==============================================================================
 # Equivalence
@@ -374,7 +387,7 @@ check-schedule:
 	python3 scripts/clock_schedule.py check --schedule $(OFFSET_SCHEDULE) --doc $(SCHEDULE_DOC)
 
 # Each own check on a bad input of its own, where it must fail with exit 1
-# (a missed offset, a changed schedule, a Liberty model off the flat timing)
+# (a missed offset, a changed schedule)
 expect_failure = python3 $(1); status=$$?; \
     if [ $$status -eq 1 ]; then echo "failed as it should"; else echo "FAIL: exit $$status, not 1"; exit 1; fi
 
