@@ -226,14 +226,16 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/10_final.odb scripts/merge_gds.py
 	    || (tail -20 $(LAYOUT_DIR)/gds.log; exit 1)
 
 # Abstract, timing models, netlist, parasitics and constraints of the final
-# layout in VIEWS_DIR. Each corner's model is written in a session of its
-# own, and the constraints in one more.
+# layout in VIEWS_DIR, each read back by the tool that takes it. Each corner's
+# model is written in a session of its own, and the constraints in one more.
 VIEWS_DIR    ?= build/views
 VIEW_CORNERS ?= SS TT FF
+VIEW_CHECKS  := $(VIEWS_DIR)/check
 VIEW_ENV      = VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(LAYOUT_ENV)
 
 views: gds
 	@$(MAKE) --no-print-directory views-write
+	@$(MAKE) --no-print-directory views-check
 
 # $(call view_session,SCRIPT,LOG,SETTINGS)
 view_session = $(3) $(VIEW_ENV) $(call pnr_run,$(1),$(2)) > /dev/null || { tail -20 $(2); exit 1; }
@@ -247,7 +249,26 @@ views-write:
 	$(call view_session,flow/views.tcl,$(LAYOUT_DIR)/views_constraints.log,VIEW_WRITES=constraints)
 	rm -rf $(VIEWS_DIR)/work
 
-.PHONY: views-write
+# The router links the netlist and the abstract, and the timer reads the
+# models, SPEF and SDC. The models' port arcs are compared with flat timing.
+views-check:
+	rm -rf $(VIEW_CHECKS) && mkdir -p $(VIEW_CHECKS)
+	for corner in $(VIEW_CORNERS); do \
+	    for reader in netlist model; do \
+	        $(call view_session,scripts/read_views.tcl,$(VIEW_CHECKS)/read_$${reader}_$$corner.log,VIEW_CORNER=$$corner VIEW_READER=$$reader); \
+	    done; \
+	done
+	@if $(call pnr_unmatched,$(VIEW_CHECKS)/read_*.log); then \
+	    echo "FAIL: the hand-off SDC names objects that do not exist"; exit 1; fi
+	python3 scripts/compare_views.py --report $(VIEWS_DIR)/readback.txt --final-log $(LAYOUT_DIR)/10_final.log \
+	    --sdc $(VIEWS_DIR)/cfu_func.sdc --sdc $(VIEWS_DIR)/cfu_shift.sdc \
+	    $(foreach corner,$(VIEW_CORNERS),--pair $(corner) $(VIEW_CHECKS)/flat_$(corner).csv $(VIEW_CHECKS)/model_$(corner).csv \
+	        --timing $(VIEW_CHECKS)/timing_$(corner).csv \
+	        --notes $(VIEW_CHECKS)/read_netlist_$(corner).txt --notes $(VIEW_CHECKS)/read_model_$(corner).txt) \
+	    > /dev/null || { cat $(VIEWS_DIR)/readback.txt; exit 1; }
+	tail -1 $(VIEWS_DIR)/readback.txt
+
+.PHONY: views-write views-check
 
 # ==============================================================================
 # Equivalence
@@ -387,7 +408,8 @@ check-schedule:
 	python3 scripts/clock_schedule.py check --schedule $(OFFSET_SCHEDULE) --doc $(SCHEDULE_DOC)
 
 # Each own check on a bad input of its own, where it must fail with exit 1
-# (a missed offset, a changed schedule)
+# (a missed offset, a changed schedule, a Liberty model off the flat timing,
+# an SDC that sources another file)
 expect_failure = python3 $(1); status=$$?; \
     if [ $$status -eq 1 ]; then echo "failed as it should"; else echo "FAIL: exit $$status, not 1"; exit 1; fi
 
@@ -396,6 +418,10 @@ check-bad-inputs:
 	    --schedule $(OFFSET_SCHEDULE))
 	@$(call expect_failure,scripts/clock_schedule.py check --schedule tests/cases/clock_offsets_changed.csv \
 	    --doc $(SCHEDULE_DOC))
+	@$(call expect_failure,scripts/compare_views.py --pair SS tests/cases/port_arcs_flat.csv \
+	    tests/cases/port_arcs_model_off.csv --report /dev/null)
+	@$(call expect_failure,scripts/compare_views.py --sdc tests/cases/sdc_sourcing.sdc \
+	    --pair SS tests/cases/port_arcs_flat.csv tests/cases/port_arcs_flat.csv --report /dev/null)
 
 # Hold-buffer area and SLVT share of the final layout
 CELL_CHECKS := check-hold-buffers check-slvt
