@@ -9,8 +9,10 @@ import re
 import sys
 
 # Largest difference between the model and flat timing at a port arc, and
-# between the hand-off views' slack and the layout's own report, in ps
-ARC_TOLERANCE = 5.0
+# between the hand-off views' slack and the layout's own report, in ps. With
+# the port drivers, the model's lumped pin load stands in for each port's
+# wire, so those arcs get a wider bound.
+ARC_TOLERANCE = {"bare": 5.0, "driven": 10.0}
 SLACK_TOLERANCE = 0.5
 
 ARCS = ("setup", "hold", "clock_to_output_max", "clock_to_output_min")
@@ -33,10 +35,10 @@ def read_csv(path, columns):
 
 def read_arcs(path, corner):
     arcs = {}
-    for row in read_csv(path, ("corner", "port", "arc", "value_ps")):
-        if row["corner"] != corner or row["arc"] not in ARCS:
+    for row in read_csv(path, ("corner", "constraints", "port", "arc", "value_ps")):
+        if row["corner"] != corner or row["arc"] not in ARCS or row["constraints"] not in ARC_TOLERANCE:
             raise CompareError(f"{path}: unexpected row {row}")
-        arcs[(row["port"], row["arc"])] = float(row["value_ps"])
+        arcs.setdefault(row["constraints"], {})[(row["port"], row["arc"])] = float(row["value_ps"])
     return arcs
 
 
@@ -58,34 +60,38 @@ def read_final_report(path):
 
 
 def compare_arcs(corner, flat_path, model_path, lines):
-    flat = read_arcs(flat_path, corner)
-    model = read_arcs(model_path, corner)
+    flat_sets = read_arcs(flat_path, corner)
+    model_sets = read_arcs(model_path, corner)
     passed = True
-    lines.append(f"Port arcs at {corner}, model minus flat, in ps:")
-    lines.append(f"  {'arc':22s} {'count':>6s} {'mean':>7s} {'largest':>8s}  port")
-    for arc in ARCS:
-        pairs = [(model[key] - flat[key], key[0]) for key in flat if key[1] == arc and key in model]
-        if not pairs:
-            lines.append(f"  {arc:22s} {0:6d}")
+    for constraints in sorted(set(flat_sets) | set(model_sets)):
+        flat = flat_sets.get(constraints, {})
+        model = model_sets.get(constraints, {})
+        tolerance = ARC_TOLERANCE[constraints]
+        lines.append(f"Port arcs at {corner}, {constraints}, model minus flat, in ps (tolerance {tolerance:.0f} ps):")
+        lines.append(f"  {'arc':22s} {'count':>6s} {'mean':>7s} {'largest':>8s}  port")
+        for arc in ARCS:
+            pairs = [(model[key] - flat[key], key[0]) for key in flat if key[1] == arc and key in model]
+            if not pairs:
+                lines.append(f"  {arc:22s} {0:6d}")
+                passed = False
+                continue
+            mean = sum(abs(difference) for difference, port in pairs) / len(pairs)
+            largest = max(pairs, key=lambda pair: abs(pair[0]))
+            lines.append(f"  {arc:22s} {len(pairs):6d} {mean:7.2f} {largest[0]:8.2f}  {largest[1]}")
+        over = sorted(((model[key] - flat[key], key) for key in flat if key in model
+                       and abs(model[key] - flat[key]) > tolerance), key=lambda entry: -abs(entry[0]))
+        for difference, (port, arc) in over[:20]:
+            lines.append(f"  FAIL {port} {arc}: model {model[(port, arc)]:.2f}, flat {flat[(port, arc)]:.2f} ps")
+        if over:
+            lines.append(f"  FAIL {len(over)} arcs differ by more than {tolerance:.0f} ps")
             passed = False
-            continue
-        mean = sum(abs(difference) for difference, port in pairs) / len(pairs)
-        largest = max(pairs, key=lambda pair: abs(pair[0]))
-        lines.append(f"  {arc:22s} {len(pairs):6d} {mean:7.2f} {largest[0]:8.2f}  {largest[1]}")
-    over = sorted(((model[key] - flat[key], key) for key in flat if key in model
-                   and abs(model[key] - flat[key]) > ARC_TOLERANCE), key=lambda entry: -abs(entry[0]))
-    for difference, (port, arc) in over[:20]:
-        lines.append(f"  FAIL {port} {arc}: model {model[(port, arc)]:.2f}, flat {flat[(port, arc)]:.2f} ps")
-    if over:
-        lines.append(f"  FAIL {len(over)} arcs differ by more than {ARC_TOLERANCE:.0f} ps")
-        passed = False
-    alone = sorted(set(flat) ^ set(model))
-    for port, arc in alone[:20]:
-        side = "flat timing" if (port, arc) in flat else "the model"
-        lines.append(f"  FAIL {port} {arc} is timed only in {side}")
-    if alone:
-        lines.append(f"  FAIL {len(alone)} arcs are timed on one side only")
-        passed = False
+        alone = sorted(set(flat) ^ set(model))
+        for port, arc in alone[:20]:
+            side = "flat timing" if (port, arc) in flat else "the model"
+            lines.append(f"  FAIL {port} {arc} is timed only in {side}")
+        if alone:
+            lines.append(f"  FAIL {len(alone)} arcs are timed on one side only")
+            passed = False
     return passed
 
 
@@ -153,8 +159,8 @@ def main():
             for path in args.timing:
                 passed = compare_slacks(path, final, lines) and passed
             lines.append("")
-        lines.append(f"Each arc is timed with every port budget at 0 against the clock pin, no uncertainty, "
-                     f"no port drivers and the tolerance {ARC_TOLERANCE:.0f} ps.")
+        lines.append("Each arc is timed with every port budget at 0 against the clock pin and no "
+                     "uncertainty, without the port drivers (bare) and with them (driven).")
         for corner, flat_path, model_path in args.pair:
             passed = compare_arcs(corner, flat_path, model_path, lines) and passed
     except (CompareError, OSError, ValueError) as error:

@@ -21,12 +21,14 @@ proc note {text} {
 # Port constraints
 # ------------------------------------------------------------------------------
 
-# The flat design and the model are timed against the same copy of the
+# The flat design and the model are timed against the same copies of the
 # functional SDC, in which every port budget is 0 against the clock pin and
-# the uncertainty and port drivers are left out, so that a slack reads as the
-# arc itself. The SRAM derates are left out for the model, which holds them.
-# The returned dict gives each constrained port its direction and clock.
-proc port_constraints {source target for_model} {
+# the uncertainty is left out, so that a slack reads as the arc itself. The
+# bare copy leaves out the port drivers too, as the model was written, and
+# the driven copy keeps them. The SRAM derates are left out for the model,
+# which holds them. The returned dict gives each constrained port its
+# direction and clock.
+proc port_constraints {source target for_model drivers} {
     require_file $source
     set input [open $source]
     set text [read $input]
@@ -50,6 +52,11 @@ proc port_constraints {source target for_model} {
         switch -- $command {
             create_clock - set_propagated_clock - set_case_analysis - set_load {
                 puts $output $statement
+            }
+            set_driving_cell {
+                if {$drivers} {
+                    puts $output $statement
+                }
             }
             set_timing_derate {
                 if {!$for_model || ![string match "*get_lib_cells*" $statement]} {
@@ -77,9 +84,7 @@ proc port_constraints {source target for_model} {
 # Setup and hold at each input and clock to output at each output, in ps:
 # with the budgets at 0, setup is the period less the slack, hold the
 # negative hold slack, and clock to output the arrival at the port.
-proc port_arcs {ports file args} {
-    set output [open $file w]
-    puts $output "corner,port,arc,value_ps"
+proc port_arcs {ports constraints output args} {
     set count 0
     dict for {port entry} $ports {
         lassign $entry direction clock
@@ -110,11 +115,10 @@ proc port_arcs {ports file args} {
                 set name clock_to_output_$arc
                 set value [get_property $worst arrival]
             }
-            puts $output [format "%s,%s,%s,%.2f" $::corner $port $name $value]
+            puts $output [format "%s,%s,%s,%s,%.2f" $::corner $constraints $port $name $value]
             incr count
         }
     }
-    close $output
     return $count
 }
 
@@ -138,12 +142,15 @@ if {$reader eq "netlist"} {
     link_design cfu
     note "netlist cfu.v linked by the router: [llength [[block] getInsts]] instances, [llength [[block] getBTerms]] ports"
 
-    set ports [port_constraints [file join $views_dir cfu_func.sdc] [file join $check_dir ports_flat_$corner.sdc] 0]
     set sdc_of_mode [dict create \
         func  [file join $views_dir cfu_func.sdc] \
-        shift [file join $views_dir cfu_shift.sdc] \
-        ports [file join $check_dir ports_flat_$corner.sdc]]
-    read_modes {func shift ports}
+        shift [file join $views_dir cfu_shift.sdc]]
+    foreach constraints {bare driven} {
+        set file [file join $check_dir ${constraints}_flat_$corner.sdc]
+        set ports [port_constraints [file join $views_dir cfu_func.sdc] $file 0 [expr {$constraints eq "driven"}]]
+        dict set sdc_of_mode $constraints $file
+    }
+    read_modes {func shift bare driven}
     read_spef $spef
     note "SPEF cfu_$corner.spef read by the timer: [llength [get_nets *]] nets"
 
@@ -162,8 +169,13 @@ if {$reader eq "netlist"} {
     }
     close $output
 
-    set count [port_arcs $ports [file join $check_dir flat_$corner.csv] -scenes ports_$corner]
-    note "flat timing: $count port arcs at [dict size $ports] ports"
+    set output [open [file join $check_dir flat_$corner.csv] w]
+    puts $output "corner,constraints,port,arc,value_ps"
+    foreach constraints {bare driven} {
+        set count [port_arcs $ports $constraints $output -scenes ${constraints}_$corner]
+        note "flat timing: $count port arcs at [dict size $ports] ports, $constraints"
+    }
+    close $output
 }
 
 # ------------------------------------------------------------------------------
@@ -213,6 +225,8 @@ if {$reader eq "model"} {
     read_lef [lindex $lef_files 0]
     read_lef $lef
     read_liberty $model
+    set driver_lib [lsearch -inline [corner_lib_files $corner] *INVBUF_RVT*]
+    read_liberty $driver_lib
     read_verilog $wrapper
     link_design cfu_top
 
@@ -248,10 +262,18 @@ if {$reader eq "model"} {
     note [format "abstract cfu.lef linked by the router: macro %s of %.3f x %.3f um, %d pins as in the netlist" \
         [$master getName] [um [$master getWidth]] [um [$master getHeight]] [llength $lef_pins]]
 
-    set ports [port_constraints [file join $views_dir cfu_func.sdc] [file join $check_dir ports_model_$corner.sdc] 1]
-    read_sdc [file join $check_dir ports_model_$corner.sdc]
-    set count [port_arcs $ports [file join $check_dir model_$corner.csv]]
-    note "model cfu_$corner.lib read by the timer: $count port arcs at [dict size $ports] ports"
+    set output [open [file join $check_dir model_$corner.csv] w]
+    puts $output "corner,constraints,port,arc,value_ps"
+    foreach constraints {bare driven} {
+        set file [file join $check_dir ${constraints}_model_$corner.sdc]
+        set ports [port_constraints [file join $views_dir cfu_func.sdc] $file 1 [expr {$constraints eq "driven"}]]
+        set_mode $constraints
+        define_scene ${constraints}_$corner -mode $constraints -liberty [list $model $driver_lib]
+        read_sdc $file
+        set count [port_arcs $ports $constraints $output -scenes ${constraints}_$corner]
+        note "model cfu_$corner.lib read by the timer: $count port arcs at [dict size $ports] ports, $constraints"
+    }
+    close $output
 }
 
 set output [open [file join $check_dir read_${reader}_$corner.txt] w]
