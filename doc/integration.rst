@@ -88,23 +88,122 @@ each read line as four beats on chN_rd with no other line between them.
 5 Views handed over
 ================================================================================
 
-The views are built by the project Makefile from a clean checkout, as
-listed in the next table.
+5.1 Views and their checks
+--------------------------------------------------------------------------------
 
-====================================== ==========================================
-View                                   Target and content
-====================================== ==========================================
-GDS                                    ``make gds``, the layout merged with the
-                                       standard cells, the SRAMs as their LEF
-                                       pins since the kit has no SRAM layout
-LEF abstract                           ``make views``, outline, pins and
-                                       obstructions
-Liberty timing models                  ``make views``, one each at SS and FF
-netlist                                ``make views``, Verilog without fillers
-                                       and taps
-SPEF                                   the final layout, one each at SS and FF
-SDC                                    ``make views``, functional and shift modes
-clock offset schedule                  ``doc/clock_offsets.csv``, with the
-                                       offsets achieved on the routed layout
-pin order                              ``doc/pin_order.csv``
-====================================== ==========================================
+The views are built from the routed layout by ``make views``, which also
+builds the GDS. Each view except the GDS is read back once by the tool that
+will take it (``make views-check``, run by ``make views``), and what was read
+and compared is written to ``build/views/readback.txt``. No view is kept in
+the repository. The views are listed in the next table, with their paths
+under ``build/`` or, for the last two, in the repository.
+
+=============== ============ ========================== ============================
+View            Target       Path                       Checked with
+=============== ============ ========================== ============================
+GDS             ``gds``      ``pnr/final.gds``          DRC and LVS of the sign-off
+                                                        command, not by ``make
+                                                        views``
+LEF abstract    ``views``    ``views/cfu.lef``          the router (``read_lef``,
+                                                        and ``link_design`` of a
+                                                        wrapper that instantiates
+                                                        ``cfu``), pins equal to the
+                                                        netlist's
+Liberty         ``views``    ``views/cfu_SS.lib``,      the timer (``read_liberty``
+                             ``cfu_TT.lib`` and         and the wrapper), every
+                             ``cfu_FF.lib``             port arc against flat
+                                                        timing, pins equal to the
+                                                        netlist's
+netlist         ``views``    ``views/cfu.v``            the router (the kit's LEF,
+                                                        ``read_verilog``,
+                                                        ``link_design cfu``)
+SPEF            ``views``    ``views/cfu_SS.spef``,     the timer (``read_spef`` on
+                             ``cfu_TT.spef`` and        the netlist)
+                             ``cfu_FF.spef``
+SDC             ``views``    ``views/cfu_func.sdc`` and the timer (``read_sdc`` on
+                             ``cfu_shift.sdc``          the netlist and SPEF), slack
+                                                        equal to the layout's own
+                                                        report, no file sourced
+offset schedule ``schedule`` ``doc/clock_offsets.csv``, ``check-offsets`` and
+                             the plan, section 9.2      ``check-schedule``
+pin order       .            ``doc/pin_order.csv``      ``check-floorplan``, against
+                                                        the placed pins
+=============== ============ ========================== ============================
+
+The SDC is the block's own pair of modes as the closing stages read them,
+with SS and FF loaded, and written out by the timer. Each port budget there
+counts from a register clock pin (``-reference_pin``) that stands for the
+mean clock arrival, so the file is meant for the block's netlist and SPEF,
+not for the model. It keeps the BUFx2 port drivers of the slow library.
+
+Each Liberty model is written in a session of its own, from the functional
+SDC without the port drivers, because the model would otherwise count the
+clock port's driver into every arc. Its setup and hold tables include the
+5% OCV derate, while its clock-to-output arcs are written without it and
+take the top's own derate. The arcs count from the clk_core pin, with the
+tree's insertion inside them, when the top propagates its clock. The model
+leaves out path exceptions that name an end point, so the ``scan_out``
+ports, which the functional SDC bounds with ``set_max_delay``, get plain
+clock-to-output arcs from clk_core. The kit has one set of extraction rules,
+so the three SPEF files are the same extraction.
+
+5.2 Timing model against flat timing
+--------------------------------------------------------------------------------
+
+The timer times the flat routed design (hand-off netlist and SPEF) and a
+wrapper that holds only the model, at each corner, against the same copy of
+the functional SDC. In that copy every port budget is 0 against the
+clk_core or clk_reg pin and the uncertainty is left out, so that the
+setup and hold at each input and the clock to output at each output read
+directly from the worst path. The arcs are timed without the port drivers
+(bare), as the model was written, and with them (driven). All 1,966
+constrained inputs and 2,451 constrained outputs are compared. The largest
+differences, model minus flat, on the routed layout of run 008 are given in
+the next table, in ps.
+
+====== ========== ======== ======== ================== ==================
+Corner Drivers    Setup    Hold     Clock to output,   Clock to output,
+                                    late               early
+====== ========== ======== ======== ================== ==================
+SS     bare       -0.01    -0.01    +0.52              -0.53
+SS     driven     +4.66    -5.73    +0.60              -0.52
+TT     bare       -0.01    +0.01    +0.50              -0.40
+TT     driven     +5.97    -5.85    +0.46              -0.45
+FF     bare       +0.01    0.00     +0.36              -0.34
+FF     driven     +5.48    -5.94    +0.33              -0.40
+====== ========== ======== ======== ================== ==================
+
+Bare arcs must agree within 5 ps and driven ones within 10 ps. The bare
+setup and hold match to 0.01 ps because the model's tables start at zero
+transition. With the drivers, every setup and hold difference above 1 ps is
+at ``ch5_rd_data[3]``, whose port wire the model lumps into a 17.8 fF pin
+load (about 1 fF at the other ports). There the model's hold is up to
+5.9 ps short of flat timing, so a top that times that port from the model
+should keep 6 ps of hold margin there. A sample of the arcs is given in the
+next table, in ps, bare, with the model's value first and flat timing's
+second.
+
+================ ================= ================== ==================
+Port             Arc               SS                 FF
+================ ================= ================== ==================
+d2d_rx_valid     setup             -14.02 / -14.02    -56.42 / -56.42
+d2d_rx_valid     hold              196.83 / 196.83    150.22 / 150.22
+ch0_cmd_ready    setup             77.98 / 77.98      9.14 / 9.14
+ch0_cmd_ready    hold              196.34 / 196.34    158.50 / 158.50
+d2d_tx_valid     clock to output,  603.46 / 603.41    374.30 / 374.19
+                 late
+d2d_tx_valid     clock to output,  516.33 / 516.50    321.20 / 321.30
+                 early
+ch6_rd_ready     clock to output,  639.80 / 639.50    399.77 / 399.64
+                 late
+================ ================= ================== ==================
+
+The same session reads both modes' SDC on the hand-off netlist and SPEF and
+gives the final layout's own worst slack at SS and FF (func setup 40.5 and
+261.0 ps, hold 26.2 and 10.1 ps, run 008). The TT figures (func setup
+198.5 ps, hold 15.8 ps) have no counterpart in the layout's report, which
+covers SS and FF only. The checks of the read-back are each seen to fail on
+a bad input by ``make check-bad-inputs``: a model arc 12 ps off, an arc
+missing from the model, and an SDC that sources a file. The pin comparison
+of the abstract was seen to fail once on an abstract with one pin taken out.
+The GDS is not read back by ``make views``.
