@@ -225,16 +225,50 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/10_final.odb scripts/merge_gds.py
 	    $(addprefix --black-box ,$(GDS_BLACK_BOXES)) --out $@ > $(LAYOUT_DIR)/gds.log 2>&1 \
 	    || (tail -20 $(LAYOUT_DIR)/gds.log; exit 1)
 
-# Abstract, timing models, netlist and constraints, one session a corner
+# Abstract, timing models, netlist, parasitics and constraints of the final
+# layout in VIEWS_DIR, each read back by the tool that takes it. Each corner's
+# model is written in a session of its own, and the constraints in one more.
 VIEWS_DIR    ?= build/views
-VIEW_CORNERS ?= SS FF
+VIEW_CORNERS ?= SS TT FF
+VIEW_CHECKS  := $(VIEWS_DIR)/check
+VIEW_ENV      = VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(LAYOUT_ENV)
 
-views: $(LAYOUT_DIR)/10_final.odb flow/views.tcl
+views: gds
+	@$(MAKE) --no-print-directory views-write
+	@$(MAKE) --no-print-directory views-check
+
+# $(call view_session,SCRIPT,LOG,SETTINGS)
+view_session = $(3) $(VIEW_ENV) $(call pnr_run,$(1),$(2)) > /dev/null || { tail -20 $(2); exit 1; }
+
+views-write:
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(LAYOUT_ENV) \
-	        $(call pnr_run,flow/views.tcl,$(LAYOUT_DIR)/views_$$corner.log) > /dev/null \
-	        || { tail -20 $(LAYOUT_DIR)/views_$$corner.log; exit 1; }; \
+	    $(call view_session,flow/views.tcl,$(LAYOUT_DIR)/views_$$corner.log,VIEW_CORNER=$$corner); \
+	    cp -L $(LAYOUT_DIR)/10_final.$$corner.spef $(VIEWS_DIR)/cfu_$$corner.spef; \
 	done
+	$(call view_session,flow/views.tcl,$(LAYOUT_DIR)/views_constraints.log,VIEW_WRITES=constraints)
+	rm -rf $(VIEWS_DIR)/work
+
+# The router links the netlist and the abstract, and the timer reads the
+# models, SPEF and SDC. The models' port arcs are compared with flat timing.
+views-check:
+	rm -rf $(VIEW_CHECKS) && mkdir -p $(VIEW_CHECKS)
+	for corner in $(VIEW_CORNERS); do \
+	    for reader in netlist model; do \
+	        $(call view_session,scripts/read_views.tcl,$(VIEW_CHECKS)/read_$${reader}_$$corner.log,VIEW_CORNER=$$corner VIEW_READER=$$reader); \
+	    done; \
+	done
+	@if $(call pnr_unmatched,$(VIEW_CHECKS)/read_*.log); then \
+	    echo "FAIL: the hand-off SDC names objects that do not exist"; exit 1; fi
+	python3 scripts/compare_views.py --report $(VIEWS_DIR)/readback.txt --final-log $(LAYOUT_DIR)/10_final.log \
+	    --sdc $(VIEWS_DIR)/cfu_func.sdc --sdc $(VIEWS_DIR)/cfu_shift.sdc \
+	    $(foreach corner,$(VIEW_CORNERS),--pair $(corner) $(VIEW_CHECKS)/flat_$(corner).csv $(VIEW_CHECKS)/model_$(corner).csv \
+	        --timing $(VIEW_CHECKS)/timing_$(corner).csv \
+	        --notes $(VIEW_CHECKS)/read_netlist_$(corner).txt --notes $(VIEW_CHECKS)/read_model_$(corner).txt) \
+	    > /dev/null || { cat $(VIEWS_DIR)/readback.txt; exit 1; }
+	tail -1 $(VIEWS_DIR)/readback.txt
+
+.PHONY: views-write views-check
 
 # ==============================================================================
 # Equivalence
@@ -340,14 +374,16 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_DIR)/done
 	grep -q "^SCAN PASS" $(SCAN_DIR)/shift.log
 	grep -c " 0 wrong" $(SCAN_DIR)/shift.log
 
-# Clock arrival at the registers and SRAM clock pins of the final layout
+# Clock arrival at the registers and SRAM clock pins of the final layout, and
+# the worst paths at the SRAM clock pins
 OWN_DIR       := build/own
 CLOCK_CORNERS ?= SS FF
 CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(OWN_DIR)/clock_latency_$(corner).csv)
+CLOCK_PATHS   := $(foreach corner,$(CLOCK_CORNERS),$(OWN_DIR)/clock_paths_$(corner).csv)
 
-$(OWN_DIR)/clock_latency_%.csv: $(LAYOUT_DIR)/10_final.odb scripts/clock_report.tcl
+$(OWN_DIR)/clock_latency_%.csv $(OWN_DIR)/clock_paths_%.csv: $(LAYOUT_DIR)/10_final.odb scripts/clock_report.tcl
 	mkdir -p $(OWN_DIR)
-	CORNER=$* OUT=$(abspath $@) $(LAYOUT_ENV) \
+	CORNER=$* OUT=$(abspath $(OWN_DIR)/clock_latency_$*.csv) PATHS=$(abspath $(OWN_DIR)/clock_paths_$*.csv) $(LAYOUT_ENV) \
 	    $(call pnr_run,scripts/clock_report.tcl,$(OWN_DIR)/clock_report_$*.log) > /dev/null \
 	    || (tail -20 $(OWN_DIR)/clock_report_$*.log; exit 1)
 
@@ -358,13 +394,42 @@ $(CLOCK_CHECKS): check-%: $(CLOCK_REPORTS) scripts/check_clock.py $(OFFSET_SCHED
 	python3 scripts/check_clock.py $* $(addprefix --latency ,$(CLOCK_REPORTS)) --schedule $(OFFSET_SCHEDULE) \
 	    $(if $(filter offsets,$*),--achieved $(OWN_DIR)/clock_offsets_achieved.csv)
 
+# The schedule's tables in the plan, from the clock reports of the final
+# layout. LAYOUT_RUN names the run that made that layout.
+LAYOUT_RUN    ?= 008
+SCHEDULE_DOC  := doc/plan.rst
+
+schedule: check-offsets $(CLOCK_PATHS) scripts/clock_schedule.py
+	python3 scripts/clock_schedule.py write --schedule $(OFFSET_SCHEDULE) --doc $(SCHEDULE_DOC) \
+	    --achieved $(OWN_DIR)/clock_offsets_achieved.csv $(addprefix --latency ,$(CLOCK_REPORTS)) \
+	    $(addprefix --paths ,$(CLOCK_PATHS)) --run "run $(LAYOUT_RUN)"
+
+check-schedule:
+	python3 scripts/clock_schedule.py check --schedule $(OFFSET_SCHEDULE) --doc $(SCHEDULE_DOC)
+
+# Each own check on a bad input of its own, where it must fail with exit 1
+# (a missed offset, a changed schedule, a Liberty model off the flat timing,
+# an SDC that sources another file)
+expect_failure = python3 $(1); status=$$?; \
+    if [ $$status -eq 1 ]; then echo "failed as it should"; else echo "FAIL: exit $$status, not 1"; exit 1; fi
+
+check-bad-inputs:
+	@$(call expect_failure,scripts/check_clock.py offsets --latency tests/cases/clock_offsets_missed.csv \
+	    --schedule $(OFFSET_SCHEDULE))
+	@$(call expect_failure,scripts/clock_schedule.py check --schedule tests/cases/clock_offsets_changed.csv \
+	    --doc $(SCHEDULE_DOC))
+	@$(call expect_failure,scripts/compare_views.py --pair SS tests/cases/port_arcs_flat.csv \
+	    tests/cases/port_arcs_model_off.csv --report /dev/null)
+	@$(call expect_failure,scripts/compare_views.py --sdc tests/cases/sdc_sourcing.sdc \
+	    --pair SS tests/cases/port_arcs_flat.csv tests/cases/port_arcs_flat.csv --report /dev/null)
+
 # Hold-buffer area and SLVT share of the final layout
 CELL_CHECKS := check-hold-buffers check-slvt
 
 $(CELL_CHECKS): check-%: $(LAYOUT_DIR)/10_final.odb scripts/check_cells.py
 	python3 scripts/check_cells.py $(subst -,_,$*) --def $(LAYOUT_DIR)/10_final.def
 
-.PHONY: $(CLOCK_CHECKS) $(CELL_CHECKS)
+.PHONY: $(CLOCK_CHECKS) $(CELL_CHECKS) schedule check-schedule check-bad-inputs
 
 # ==============================================================================
 # Sign-off
