@@ -210,7 +210,7 @@ netlist: $(LAYOUT_DIR)/4_place.v
 # Hand-off
 # ==============================================================================
 
-# The SRAMs have no GDS in the kit, so they stay as their LEF pins.
+# The SRAMs have no GDS in the kit, so they are written as empty cells.
 GDS_LEFS        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef

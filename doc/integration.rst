@@ -95,8 +95,8 @@ listed in the next table.
 View                                   Target and content
 ====================================== ==========================================
 GDS                                    ``make gds``, the layout merged with the
-                                       standard cells, the SRAMs as their LEF
-                                       pins since the kit has no SRAM layout
+                                       standard cells, the SRAMs as empty cells
+                                       since the kit has no SRAM layout
 LEF abstract                           ``make views``, outline, pins and
                                        obstructions
 Liberty timing models                  ``make views``, one each at SS and FF

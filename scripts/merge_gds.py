@@ -37,7 +37,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then cells and macros")
     parser.add_argument("--gds", action="append", default=[], help="GDS of the cells")
     parser.add_argument("--black-box", action="append", default=[],
-                        help="pattern of macros without GDS, kept as their LEF pins")
+                        help="pattern of macros without GDS, written as empty cells")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -48,8 +48,8 @@ def main():
     options = tech.load_layout_options
     options.lefdef_config.lef_files = args.lef
 
-    # Cells take their LEF geometry, FOREIGN or not, so that a macro without
-    # GDS keeps its pins for the wires that end on them.
+    # Cells take their LEF geometry, FOREIGN or not, and each one with GDS
+    # then gets its layout in place of it.
     options.lefdef_config.macro_resolution_mode = 1
 
     layout = db.Layout()
@@ -75,7 +75,11 @@ def main():
     missing = sorted(masters - merged)
     black_boxes = [name for name in missing if any(fnmatch.fnmatch(name, p) for p in args.black_box)]
     unresolved = [name for name in missing if name not in black_boxes]
+    # A macro without GDS is written as an empty cell, as the stock flow
+    # writes the kit's SRAMs. Drawn as its LEF pins it would be checked as
+    # layout, and the regfile's abstract has pins 24 nm from its own stripes.
     for name in black_boxes:
+        layout.cell(name).clear()
         print(f"merge_gds: {name} has no GDS and stays a black box")
     if unresolved:
         print(f"merge_gds: no GDS for {', '.join(unresolved)}", file=sys.stderr)
