@@ -31,6 +31,7 @@ Run   Record                            Stage       WNS ps  TNS ps  Hold   Overf
 006   ``006_rtl_freeze_layout.rst``     routed      +40.9   0       -0.4   0        0     11,775
 006   ``006_rtl_freeze_layout.rst``     ECO         +40.5   0       +10.1  0        0     11,877
 007   ``007_full_signoff.rst``          sign-off    +45.7   0       +9.7   .        28    .
+008   ``008_repack_pin_drc.rst``        sign-off    .       .       .      .        0     .
 ===== ================================= =========== ======= ======= ====== ======== ===== ========
 
 A dot marks a figure that the stage does not give.
