@@ -137,7 +137,9 @@ View            Target       Path                       Checked with
 =============== ============ ========================== ============================
 GDS             ``gds``      ``pnr/final.gds``          DRC and LVS of the sign-off
                                                         command, not by ``make
-                                                        views``
+                                                        views``; the SRAMs are
+                                                        empty cells, since the kit
+                                                        has no SRAM layout
 LEF abstract    ``views``    ``views/cfu.lef``          the router (``read_lef``,
                                                         and ``link_design`` of a
                                                         wrapper that instantiates
