@@ -27,10 +27,12 @@ proc worst_slack_of {scene side} {
     return [sta::time_sta_ui [sta::worst_slack_scene [lindex [get_scenes $scene] 0] $side]]
 }
 
+# Hold counts as failing below its margin, because flat timing at the top
+# reads hold inside a block a few ps worse than the block alone.
 set setup_failing [expr {[worst_slack_of func_SS max] < 0}]
 set hold_failing 0
 foreach scene [get_scenes] {
-    if {[worst_slack_of [get_name $scene] min] < 0} {
+    if {[worst_slack_of [get_name $scene] min] < $hold_margin} {
         set hold_failing 1
     }
 }
