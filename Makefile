@@ -409,7 +409,7 @@ check-schedule:
 
 # Each own check on a bad input of its own, where it must fail with exit 1
 # (a missed offset, a changed schedule, a Liberty model off the flat timing,
-# an SDC that sources another file)
+# an SDC that sources another file, feed points of the other bump phase)
 expect_failure = python3 $(1); status=$$?; \
     if [ $$status -eq 1 ]; then echo "failed as it should"; else echo "FAIL: exit $$status, not 1"; exit 1; fi
 
@@ -422,6 +422,8 @@ check-bad-inputs:
 	    tests/cases/port_arcs_model_off.csv --report /dev/null)
 	@$(call expect_failure,scripts/compare_views.py --sdc tests/cases/sdc_sourcing.sdc \
 	    --pair SS tests/cases/port_arcs_flat.csv tests/cases/port_arcs_flat.csv --report /dev/null)
+	@$(MAKE) --no-print-directory check-power-sources POWER_SOURCES=tests/cases/power_sources_phase1.toml \
+	    > /dev/null 2>&1 && { echo "FAIL: moved feed points passed"; exit 1; } || echo "failed as it should"
 
 # Hold-buffer area and SLVT share of the final layout
 CELL_CHECKS := check-hold-buffers check-slvt
@@ -429,7 +431,19 @@ CELL_CHECKS := check-hold-buffers check-slvt
 $(CELL_CHECKS): check-%: $(LAYOUT_DIR)/10_final.odb scripts/check_cells.py
 	python3 scripts/check_cells.py $(subst -,_,$*) --def $(LAYOUT_DIR)/10_final.def
 
-.PHONY: $(CLOCK_CHECKS) $(CELL_CHECKS) schedule check-schedule check-bad-inputs
+# The feed points that sign-off reads, against those of the final layout's
+# straps under the die's bump pads
+POWER_SOURCES ?= signoff/power_sources.toml
+
+check-power-sources: $(LAYOUT_DIR)/10_final.odb scripts/power_sources.py
+	mkdir -p $(OWN_DIR)
+	python3 scripts/power_sources.py $(LAYOUT_DIR)/final.def -o $(OWN_DIR)/power_sources.toml
+	sed 1d $(POWER_SOURCES) > $(OWN_DIR)/power_sources.given
+	sed 1d $(OWN_DIR)/power_sources.toml | cmp -s - $(OWN_DIR)/power_sources.given \
+	    || { echo "FAIL: $(POWER_SOURCES) differs from the feed points of $(LAYOUT_DIR)/final.def"; exit 1; }
+	@echo "pass: $(POWER_SOURCES) matches the final layout"
+
+.PHONY: $(CLOCK_CHECKS) $(CELL_CHECKS) schedule check-schedule check-bad-inputs check-power-sources
 
 # ==============================================================================
 # Sign-off
@@ -442,7 +456,8 @@ EARLY_OUT   ?= build/signoff/cfu.early
 early: $(EARLY_INPUT)
 	signoff run signoff/cfu.toml --early $(EARLY_INPUT) -j $(EARLY_JOBS) --out $(EARLY_OUT)
 
-OWN_CHECKS := check-place check-floorplan xcheck scan-sim $(CLOCK_CHECKS) $(CELL_CHECKS)
+OWN_CHECKS := check-place check-floorplan xcheck scan-sim $(CLOCK_CHECKS) $(CELL_CHECKS) check-schedule \
+    check-power-sources
 
 # The whole chain to GDS, the sign-off command and the own checks, which all
 # run even where one fails
