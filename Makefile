@@ -396,7 +396,7 @@ $(CLOCK_CHECKS): check-%: $(CLOCK_REPORTS) scripts/check_clock.py $(OFFSET_SCHED
 
 # The schedule's tables in the plan, from the clock reports of the final
 # layout. LAYOUT_RUN names the run that made that layout.
-LAYOUT_RUN    ?= 008
+LAYOUT_RUN    ?= 009
 SCHEDULE_DOC  := doc/plan.rst
 
 schedule: check-offsets $(CLOCK_PATHS) scripts/clock_schedule.py
@@ -464,5 +464,7 @@ OWN_CHECKS := check-place check-floorplan xcheck scan-sim $(CLOCK_CHECKS) $(CELL
 signoff: final gds views
 	@$(call run_steps,signoff-run $(OWN_CHECKS),keep-going)
 
+# RECORD=1 writes the run's figures to runs/signoff.csv, for later runs to
+# compare with.
 signoff-run:
-	signoff run signoff/cfu.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/cfu.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record)
