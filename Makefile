@@ -270,6 +270,17 @@ views-check:
 
 .PHONY: views-write views-check
 
+# Picture of the routed layout for the README: the SRAMs by their M1
+# obstruction and the M7 wiring over the cells
+PICTURE := doc/images/cfu_layout.png
+
+picture: $(LAYOUT_DIR)/10_final.odb flow/picture.tcl
+	PICTURE_LAYERS="M1 M7" PICTURE_DEF=$(abspath $(LAYOUT_DIR)/10_final.def) PICTURE_FILE=$(abspath $(PICTURE)) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 2 flow/picture.tcl \
+	    > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/picture.log; exit 1)
+
+.PHONY: picture
+
 # ==============================================================================
 # Equivalence
 # ==============================================================================
