@@ -837,7 +837,7 @@ repack_rclk  u_outbound.u_repack.g_macro[*].u_ram.u_ram/rclk -50    slot read fr
                                                                     buffer
 ============ =============================================== ====== ==========================
 
-The offsets that the routed tree of run 008 achieves are given in the next
+The offsets that the routed tree of run 009 achieves are given in the next
 table, in ps. Each offset counts from the mean insertion of the unoffset
 flip-flops at the same corner, and a range runs over the row's pins. The error
 is the largest distance of a pin's offset from its target.
@@ -845,13 +845,13 @@ is the largest distance of a pin's offset from its target.
 ============ ==== ============== ======== ============== ============== ==============
 Offset       Pins Offset SS      Error SS Offset FF      Insertion SS   Insertion FF
 ============ ==== ============== ======== ============== ============== ==============
-wbuf_clk     12   -37.6 to -26.8 7.6      -28.5 to -15.0 270.8 to 281.6 183.4 to 196.9
-repack_wclk  4    -53.3 to -50.0 3.3      -36.9 to -28.2 255.1 to 258.4 174.9 to 183.7
-repack_rclk  4    -55.9 to -50.0 5.9      -34.6 to -28.1 252.5 to 258.4 177.3 to 183.8
+wbuf_clk     12   -38.5 to -18.8 11.2     -26.4 to -3.9  269.1 to 288.8 186.5 to 209.0
+repack_wclk  4    -58.0 to -48.2 8.0      -40.1 to -31.6 249.6 to 259.4 172.8 to 181.3
+repack_rclk  4    -58.1 to -47.9 8.1      -39.9 to -31.8 249.5 to 259.7 173.1 to 181.2
 ============ ==== ============== ======== ============== ============== ==============
 
 The worst slack of each check at the scheduled pins, on the routed layout of
-run 008, is given in the next table. The slack without the offset is derived
+run 009, is given in the next table. The slack without the offset is derived
 from each pin's achieved offset at that corner, not timed again. An early clock
 pin gains hold slack at the SRAM's inputs and setup slack at its outputs, and
 pays for it on the other two checks.
@@ -859,30 +859,30 @@ pays for it on the other two checks.
 ============ ========================== ====== ====== ======== ==========
 Offset       Check                      Corner Effect Slack ps Without ps
 ============ ========================== ====== ====== ======== ==========
-wbuf_clk     hold into the SRAM         FF     gains  14.8     -10.6
-wbuf_clk     setup into the SRAM        SS     pays   123.5    158.5
-wbuf_clk     hold out of the SRAM       SS     pays   127.8    165.4
-wbuf_clk     setup out of the SRAM      SS     gains  404.7    377.5
-repack_wclk  hold into the SRAM         FF     gains  18.2     -18.2
-repack_wclk  setup into the SRAM        SS     pays   381.5    432.8
-repack_rclk  hold into the SRAM         FF     gains  41.8     7.3
-repack_rclk  setup into the SRAM        SS     pays   290.1    341.6
-repack_rclk  hold out of the SRAM       SS     pays   146.5    200.1
-repack_rclk  setup out of the SRAM      SS     gains  222.0    170.5
+wbuf_clk     hold into the SRAM         FF     gains  16.4     -5.8
+wbuf_clk     setup into the SRAM        SS     pays   94.8     130.3
+wbuf_clk     hold out of the SRAM       SS     pays   120.5    152.7
+wbuf_clk     setup out of the SRAM      SS     gains  425.6    389.4
+repack_wclk  hold into the SRAM         FF     gains  19.4     -16.2
+repack_wclk  setup into the SRAM        SS     pays   377.4    435.4
+repack_rclk  hold into the SRAM         FF     gains  42.8     9.1
+repack_rclk  setup into the SRAM        SS     pays   302.4    353.3
+repack_rclk  hold out of the SRAM       SS     pays   133.6    191.7
+repack_rclk  setup out of the SRAM      SS     gains  240.9    191.1
 ============ ========================== ====== ====== ======== ==========
 
-The clk_core tree of run 008 gives the figures in the next table, over 15,995
+The clk_core tree of run 009 gives the figures in the next table, over 15,995
 unoffset flip-flops and the 523 flip-flops on the D2D port paths, whose
 insertion the adapter matches.
 
 ====================================== ============== ============== =========
 Figure                                 SS ps          FF ps          Limit ps
 ====================================== ============== ============== =========
-Insertion, latest unoffset flip-flop   328.4          234.7          350 at SS
-Insertion, mean of unoffset flip-flops 308.4          211.9          .
-Skew among unoffset flip-flops         38.6           39.1           80
-Insertion, D2D port registers          301.4 to 321.3 202.6 to 223.4 .
-Insertion, D2D port registers, mean    310.5          214.3          .
+Insertion, latest unoffset flip-flop   335.4          241.0          350 at SS
+Insertion, mean of unoffset flip-flops 307.6          212.9          .
+Skew among unoffset flip-flops         47.2           43.8           80
+Insertion, D2D port registers          290.4 to 327.4 204.7 to 231.8 .
+Insertion, D2D port registers, mean    304.2          216.8          .
 ====================================== ============== ============== =========
 
 These tables are written by ``scripts/clock_schedule.py`` (``make schedule``)
