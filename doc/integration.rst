@@ -194,50 +194,50 @@ setup and hold at each input and the clock to output at each output read
 directly from the worst path. The arcs are timed without the port drivers
 (bare), as the model was written, and with them (driven). All 1,966
 constrained inputs and 2,451 constrained outputs are compared. The largest
-differences, model minus flat, on the routed layout of run 008 are given in
+differences, model minus flat, on the routed layout of run 009 are given in
 the next table, in ps.
 
 ====== ========== ======== ======== ================== ==================
 Corner Drivers    Setup    Hold     Clock to output,   Clock to output,
                                     late               early
 ====== ========== ======== ======== ================== ==================
-SS     bare       -0.01    -0.01    +0.52              -0.53
-SS     driven     +4.66    -5.73    +0.60              -0.52
-TT     bare       -0.01    +0.01    +0.50              -0.40
-TT     driven     +5.97    -5.85    +0.46              -0.45
-FF     bare       +0.01    0.00     +0.36              -0.34
-FF     driven     +5.48    -5.94    +0.33              -0.40
+SS     bare       +0.01    0.00     +0.51              -0.47
+SS     driven     +8.34    -9.16    +0.60              -0.47
+TT     bare       +0.01    -0.01    +0.52              -0.39
+TT     driven     +9.37    -8.69    +0.47              -0.44
+FF     bare       +0.01    -0.01    +0.37              -0.35
+FF     driven     +7.67    -7.21    +0.35              -0.40
 ====== ========== ======== ======== ================== ==================
 
 Bare arcs must agree within 5 ps and driven ones within 10 ps. The bare
 setup and hold match to 0.01 ps because the model's tables start at zero
-transition. With the drivers, every setup and hold difference above 1 ps is
-at ``ch5_rd_data[3]``, whose port wire the model lumps into a 17.8 fF pin
-load (about 1 fF at the other ports). There the model's hold is up to
-5.9 ps short of flat timing, so a top that times that port from the model
-should keep 6 ps of hold margin there. A sample of the arcs is given in the
-next table, in ps, bare, with the model's value first and flat timing's
-second.
+transition. With the drivers, the setup and hold differences above 1 ps
+(59 arcs at SS) lie at about 30 channel read-data inputs whose port wires
+the model lumps into their pin load. The largest is at ``ch5_rd_data[20]``,
+where the model's hold is up to 9.2 ps short of flat timing, so a top that
+times those ports from the model should keep 10 ps of hold margin there. A
+sample of the arcs is given in the next table, in ps, bare, with the
+model's value first and flat timing's second.
 
 ================ ================= ================== ==================
 Port             Arc               SS                 FF
 ================ ================= ================== ==================
-d2d_rx_valid     setup             -14.02 / -14.02    -56.42 / -56.42
-d2d_rx_valid     hold              196.83 / 196.83    150.22 / 150.22
-ch0_cmd_ready    setup             77.98 / 77.98      9.14 / 9.14
-ch0_cmd_ready    hold              196.34 / 196.34    158.50 / 158.50
-d2d_tx_valid     clock to output,  603.46 / 603.41    374.30 / 374.19
+d2d_rx_valid     setup             12.28 / 12.28      -33.83 / -33.83
+d2d_rx_valid     hold              152.61 / 152.61    123.29 / 123.29
+ch0_cmd_ready    setup             81.62 / 81.62      8.24 / 8.24
+ch0_cmd_ready    hold              196.65 / 196.65    151.07 / 151.07
+d2d_tx_valid     clock to output,  585.71 / 585.60    355.54 / 355.42
                  late
-d2d_tx_valid     clock to output,  516.33 / 516.50    321.20 / 321.30
+d2d_tx_valid     clock to output,  505.24 / 505.47    307.60 / 307.71
                  early
-ch6_rd_ready     clock to output,  639.80 / 639.50    399.77 / 399.64
+ch6_rd_ready     clock to output,  690.97 / 690.90    426.42 / 426.29
                  late
 ================ ================= ================== ==================
 
 The same session reads both modes' SDC on the hand-off netlist and SPEF and
-gives the final layout's own worst slack at SS and FF (func setup 40.5 and
-261.0 ps, hold 26.2 and 10.1 ps, run 008). The TT figures (func setup
-198.5 ps, hold 15.8 ps) have no counterpart in the layout's report, which
+gives the final layout's own worst slack at SS and FF (func setup 45.3 and
+244.0 ps, hold 25.9 and 10.5 ps, run 009). The TT figures (func setup
+187.4 ps, hold 18.0 ps) have no counterpart in the layout's report, which
 covers SS and FF only. The checks of the read-back are each seen to fail on
 a bad input by ``make check-bad-inputs``: a model arc 12 ps off, an arc
 missing from the model, and an SDC that sources a file. The pin comparison
