@@ -32,6 +32,11 @@ Run   Record                            Stage       WNS ps  TNS ps  Hold   Overf
 006   ``006_rtl_freeze_layout.rst``     ECO         +40.5   0       +10.1  0        0     11,877
 007   ``007_full_signoff.rst``          sign-off    +45.7   0       +9.7   .        28    .
 008   ``008_repack_pin_drc.rst``        sign-off    .       .       .      .        0     .
+009   ``009_power_grid.rst``            placement   -31.3   -41     .      .        .     10,962
+009   ``009_power_grid.rst``            clock tree  +45.9   0       +10.0  .        .     11,569
+009   ``009_power_grid.rst``            routed      +45.5   0       +1.7   0        0     11,848
+009   ``009_power_grid.rst``            ECO         +45.4   0       +10.5  0        0     11,983
+010   ``010_timing_audits.rst``         sign-off    .       .       .      .        .     .
 ===== ================================= =========== ======= ======= ====== ======== ===== ========
 
 A dot marks a figure that the stage does not give.
