@@ -94,11 +94,34 @@ rst_reg_n    the configuration controller's reset          released in step
 
 The port budgets are 400 ps of external delay on the D2D ports, 320 ps on
 the channel ports and 10 ns on the register port, counted from the mean
-clock arrival. The unit's own insertion delay matches the controllers'
-350 ps budget. Either reset may be asserted alone. After a core reset the
-adapter must wait for ``d2d_rx_ready``, which rises once the core has
-reloaded its configuration. In functional mode ``scan_mode`` and ``scan_en``
-must be tied to 0.
+clock arrival at the port registers. The unit's own insertion delay matches
+the controllers' 350 ps budget. The neighbours balance their clocks to the
+insertion at the port registers in the next table (routed layout of run
+009). The SRAM clock offsets are inside the block and need nothing from the
+neighbours; they are listed with their achieved values in the plan, section
+9.2.
+
+=============================== ================ ================ ===========
+Registers                       SS ps            FF ps            Count
+=============================== ================ ================ ===========
+D2D port registers, mean        304.2            216.8            523
+D2D port registers, range       290.4 to 327.4   204.7 to 231.8   .
+channel port registers, mean    307.9            213.0            7,188
+channel port registers, range   289.0 to 335.4   197.1 to 241.0   .
+unoffset flip-flops, latest     335.4            241.0            15,995
+=============================== ================ ================ ===========
+
+Either reset may be asserted alone. A core reset is the reset of the whole
+clk_core link: the adapter and the 12 controllers must be reset with the
+unit, and afterwards the adapter restarts with 6 command credits and 32 line
+credits per channel and waits for ``d2d_rx_ready``, which rises once the
+core has reloaded its configuration from the register block. The register
+port keeps working through a core reset, and a core register read in that
+time returns 0. A register reset alone returns every register to its
+default and sends the default configuration to the core, which goes on
+running, so no flit or line is lost. The host must start again any register
+access that the reset met. The interface specification, section 6, gives
+the exact rules.
 
 4 Rules for the neighbours
 ================================================================================
@@ -119,10 +142,27 @@ in the same order and pairs them in that order. It may hold
 ``chN_wr_ready`` until the command has arrived, but never both. It returns
 each read line as four beats on chN_rd with no other line between them.
 
-5 Views handed over
+5 Test mode
 ================================================================================
 
-5.1 Views and their checks
+The block has 20 scan chains of 806 or 807 flip-flops, from ``scan_in[0]``
+to ``scan_in[19]`` at the east edge to ``scan_out[0]`` to ``scan_out[19]``.
+The chains invert, since the scan flip-flops have an inverted output, and
+pass from clk_core to clk_reg flip-flops through lockup latches. In shift
+mode the tester holds ``scan_mode`` and ``scan_en`` at 1, drives
+``scan_clk`` at 100 MHz (10 ns), and gives every chain input and output a
+budget of 2 ns each way around the mean clock arrival. The resets are held
+inactive inside the block in that mode. The tester must hold every
+functional input steady while the port registers shift, and the functional
+outputs toggle with the chains' contents, so the neighbours must ignore
+them until ``scan_mode`` returns to 0 and a core reset has been applied. In
+functional mode ``scan_mode`` and ``scan_en`` must be tied to 0. ``make
+scan-sim`` shifts a pattern through every chain of the placed netlist.
+
+6 Views handed over
+================================================================================
+
+6.1 Views and their checks
 --------------------------------------------------------------------------------
 
 The views are built from the routed layout by ``make views``, which also
@@ -183,7 +223,7 @@ ports, which the functional SDC bounds with ``set_max_delay``, get plain
 clock-to-output arcs from clk_core. The kit has one set of extraction rules,
 so the three SPEF files are the same extraction.
 
-5.2 Timing model against flat timing
+6.2 Timing model against flat timing
 --------------------------------------------------------------------------------
 
 The timer times the flat routed design (hand-off netlist and SPEF) and a
