@@ -43,6 +43,19 @@ package cfu_tb_traffic;
       return below(100) < percent;
     endfunction
 
+    // Used in place of the built-in shuffle(), which draws on the
+    // simulator's own seed, so that +seed alone fixes the traffic.
+    function void shuffle(ref int items [$]);
+      for (int i = items.size() - 1; i > 0; i--) begin
+        int pick;
+        int held;
+        pick        = below(i + 1);
+        held        = items[i];
+        items[i]    = items[pick];
+        items[pick] = held;
+      end
+    endfunction
+
     function beat_t beat();
       beat_t value;
       for (int i = 0; i < 4; i++) value[64 * i +: 64] = next();
@@ -226,7 +239,7 @@ package cfu_tb_traffic;
 
       // slot map
       for (int slot = 1; slot < FLIT_BEATS; slot++) command_slots.push_back(slot);
-      command_slots.shuffle();
+      rng.shuffle(command_slots);
       for (int i = 0; i < 2 * write_channels.size(); i++) data_slots.push_back(command_slots.pop_front());
       data_slots.sort();
       command_slots.sort();
@@ -246,7 +259,7 @@ package cfu_tb_traffic;
         int k;
         is_write.delete();
         for (int i = 0; i < positions.size(); i++) order.push_back(i < write_channels.size());
-        order.shuffle();
+        rng.shuffle(order);
         foreach (order[i]) is_write.push_back(order[i]);
         placed = 1;
         k = 0;
