@@ -181,6 +181,8 @@ package cfu_ref_model;
     int        flit_writes;
     bit        rx_window;
     bit        flit_in_window;
+    bit        tx_window;
+    bit        tx_header_in_window;
 
     // channel port state
     bit         cmd_valid_prev  [CHANNELS];
@@ -222,6 +224,7 @@ package cfu_ref_model;
     int                  rx_header_writes [$];
     longint              tx_header_edges [$];
     bit                  tx_flit_full [$];
+    bit                  tx_flit_in_window [$];
     int                  tx_flit_lines [$];
     int                  tx_flit_count;
 
@@ -237,6 +240,7 @@ package cfu_ref_model;
       errors          = 0;
       verbose         = 0;
       rx_window       = 0;
+      tx_window       = 0;
       trailer_seen    = 0;
       edge_tx_beat    = -1;
       edge_tx_flit    = 0;
@@ -742,6 +746,7 @@ package cfu_ref_model;
       if (verbose) $display("edge %0d flit header %0d trailer %h lines %0d", now, header_edge, trailer[26:0], lines);
       tx_header_edges.push_back(header_edge);
       tx_flit_full.push_back(full);
+      tx_flit_in_window.push_back(tx_header_in_window);
       tx_flit_lines.push_back(lines);
       tx_flit_count++;
     endfunction
@@ -758,7 +763,10 @@ package cfu_ref_model;
 
       if (!ready) tx_ready_since_header = 0;
       if (valid && ready) begin
-        if (tx_index == 0) tx_ready_since_header = 1;
+        if (tx_index == 0) begin
+          tx_ready_since_header = 1;
+          tx_header_in_window   = tx_window;
+        end
         tx_beats[tx_index] = data;
         tx_edges[tx_index] = edge_number;
         if (tx_index == 7) begin
@@ -897,7 +905,8 @@ package cfu_ref_model;
     endfunction
 
     // Sums over every run of consecutive flits whose three slot pairs are
-    // filled, counting each flit but the last of a run.
+    // filled and whose headers fall in the window, counting each flit but
+    // the last of a run.
     function void tx_rates(output real cycles_per_flit, output real lines_per_8_cycles, output int flits);
       longint span;
       longint lines;
@@ -909,7 +918,7 @@ package cfu_ref_model;
       start     = -1;
       for (int i = 0; i <= tx_header_edges.size(); i++) begin
         bit full;
-        full = i < tx_header_edges.size() && tx_flit_full[i];
+        full = i < tx_header_edges.size() && tx_flit_full[i] && tx_flit_in_window[i];
         if (full && start < 0) start = i;
         if (!full && start >= 0) begin
           if (i - 1 > start) begin

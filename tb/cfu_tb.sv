@@ -1355,6 +1355,7 @@ module cfu_tb;
     read_return_hold = 1;
     generate_limit   = flits;
     sb.rx_window     = 1;
+    sb.tx_window     = 1;
     generator        = GENERATE_WORKLOAD;
 
     // lines held back at first give the outbound port a backlog
@@ -1363,6 +1364,11 @@ module cfu_tb;
     while (generated_flits < flits) @(posedge clk_core);
     generator    = GENERATE_NONE;
     sb.rx_window = 0;
+
+    // Outbound flits of the drain and of the sparse tail are not measured.
+    // Their lines trickle in, so an idle gap ahead of a full flit is legal
+    // there and would count against the rate.
+    sb.tx_window = 0;
     while (rx_flit != null) @(posedge clk_core);
     if (source.shortfall > 0)
       $display("NOTE %0d requests of the workload waited for credits", source.shortfall);
