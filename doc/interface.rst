@@ -332,7 +332,9 @@ Figure                     Measurement
 rx_cycles_per_flit         cycles between the first and the last header
                            transfer on d2d_rx, divided by the flits between them
 tx_cycles_per_flit         the same for outbound flits, over flits that follow
-                           each other with all three slot pairs filled
+                           each other with all three slot pairs filled and
+                           whose headers are transferred within the window of
+                           rx_cycles_per_flit
 write_lines_per_8_cycles   8 x write lines accepted on d2d_rx per cycle over
                            the same window as rx_cycles_per_flit, with every
                            line delivered on chN_wr by the end of the run

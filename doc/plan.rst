@@ -1035,12 +1035,16 @@ was found by a mutant run, a debugging session or by reading the bench.
 - The throughput figures of the workload run are taken over full outbound
   flits that follow each other, and an idle gap before a full flit counts
   in the figure. A legal change of the lane grant order once left the
-  packer idle for 20 cycles and moved the figure to 8.067.
-- The workload run passes from the start that sign-off gives the simulator,
-  with every uninitialised bit at 1. From a start of zeros it measures 8.077
-  cycles per full outbound flit and fails, and so does one of six random
-  starts, at 8.179. Storage that no reset sets, in the unit or in the bench,
-  decides the figure, and the cause has not been traced.
+  packer idle for 20 cycles and moved the figure to 8.067. Only flits whose
+  header leaves while the workload's inbound flits are sent are counted,
+  because in the drain and in the sparse tail lines arrive one at a time
+  and such a gap is legal.
+- The traffic of a run depends on +seed alone. The flit layouts were once
+  shuffled with the simulator's own generator, so the workload run changed
+  with the simulator's seed, and one or two gaps in its sparse tail moved
+  the outbound figure to 8.077 or 8.179. No complete line was waiting in
+  those gaps. The start state of uninitialised bits, in the unit and in
+  the bench, does not change the figure.
 - Line latency under lane contention is not checked, since the
   specification's rule covers uncontended lines only, and the tag of an
   empty slot pair is not checked.
