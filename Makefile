@@ -476,6 +476,6 @@ signoff: final gds views
 	@$(call run_steps,signoff-run $(OWN_CHECKS),keep-going)
 
 # RECORD=1 writes the run's figures to runs/signoff.csv, for later runs to
-# compare with.
+# compare with, and RELEASE=1 applies the release bars.
 signoff-run:
-	signoff run signoff/cfu.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record)
+	signoff run signoff/cfu.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
