@@ -756,6 +756,33 @@ M6 to V7 grow fourfold, to about 5.6 mV. The worst point is therefore
 expected at the repack column or a corner, at 10 to 13 mV, within the 21 mV
 limit.
 
+The sign-off analysis of the routed layout of run 009 (run 011) found
+18.2 mV (2.60%) on VDD at the north-east repack macro and 17.1 mV (2.44%) on
+VSS at the south-west one. To split the drop by layer, the same analysis
+was run three more times on that layout with ideal supplies at every M9
+strap, at every M8 and M9 crossing, and at every M7 and M8 crossing. The
+drop at the worst points is given in the next table, in mV.
+
+=============================== ============== ============== ==============
+Part of the grid                VDD, repack    VSS, repack    VDD, row by
+                                macro 1        macro 2        write buffer 6
+=============================== ============== ============== ==============
+M8 and M9 mesh from the pads    8.6            9.2            3.2
+V7, M8 and V8                   0.3            0.0            0.0
+M7 and below                    9.3            7.9            14.2
+total                           18.2           17.1           17.4
+=============================== ============== ============== ==============
+
+The mesh term at the repack macros is about twice the hand estimate's
+4.6 mV, because their current density is four times the average and the
+north macros lie 59 um from the nearest VDD bump, close to the corner case.
+The local terms at the macros (M4 supply stripes, V4, the macro grid's M5
+straps, V5, M6 and V6) come to 8 to 9 mV against the 6.8 mV the estimate and
+the review gave. The third column is the bottom row just west of the write
+buffer of channel 6, at the end of rails that the macro's halo cuts. Its
+local drop was not traced further. The average drop on VDD is 0.44 mV below
+M7 and 3.7 mV in all.
+
 The grid of run 006, with 1.6 um M8 and M9 straps 21.6 um apart and one
 feed point for each bump, dropped 90.6 mV (12.9%) on VDD and 99.8 mV
 (14.3%) on VSS (run 007). There each bump's 26 mA entered one strap and ran
