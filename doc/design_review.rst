@@ -77,24 +77,24 @@ S5    medium   A two-entry outbound buffer fed only from    The outbound buffer 
                registered occupancy gave two beats every    counts reads in flight; three entries were   8.000) and backpressure run.
                three cycles.                                shown to give only three beats in four.
 G1    high     Every V7 under a horizontal M8 strap is      None in the grid. Sign-off's DRC passes      Sign-off DRC of run 007 (7,650 such
-               marked by V7.M8.AUX.2, since the deck        this class as one that stock blocks show,    markers, check passed) and of the new
-               checks V7 against vertical M8 edges only.    as it did with the old grid.                 layout.
+               marked by V7.M8.AUX.2, since the deck        this class as one that stock blocks show,    markers, check passed) and of run 011
+               checks V7 against vertical M8 edges only.    as it did with the old grid.                 (check passed).
 G2    high     Every cut under a 0.544 um M7 strap is       None in the grid, for the same reason as     Sign-off DRC of run 007 (5,584 such
-               marked by V6.M7.AUX.2, which wants the cut   G1.                                          markers, check passed) and of the new
-               as wide as the M7 strap.                                                                  layout.
-G3    medium   The drop estimate took each bump's share     The estimate is kept as a first check and    Sign-off IR analysis of the new grid on
-               as a disc fed over the whole pad; a grid     the grid is judged by sign-off's analysis,   the routed database of run 006: 18.1 mV
-               solve with the repack column at four times   which includes the column.                   on VDD at the repack macros, 18.0 mV on
-               the density gives 16 to 20 mV there.                                                      VSS (limit 21 mV).
-G4    medium   The 3% holds only for the assumed bump       The integration notes fix the centred        Integration notes, section 1.1; sign-off
-               alignment; a grid 15 um lower loses margin   alignment as a requirement on the die, with  analyses the required alignment only.
-               and one row off the block fails.             the tolerance that keeps every pad's straps.
+               marked by V6.M7.AUX.2, which wants the cut   G1.                                          markers, check passed) and of run 011
+               as wide as the M7 strap.                                                                  (check passed).
+G3    medium   The drop estimate took each bump's share     The estimate is kept as a first check and    Sign-off IR analysis of run 011: 18.2 mV
+               as a disc fed over the whole pad; a grid     the grid is judged by sign-off's analysis,   on VDD and 17.1 mV on VSS at the repack
+               solve with the repack column at four times   which includes the column; the plan,         macros (limit 21 mV).
+               the density gives 16 to 20 mV there.         section 8.3, splits the drop by layer.
+G4    medium   The 3% holds only for the assumed bump       The integration notes fix the centred        Integration notes, section 1.1; the IR
+               alignment; a grid 15 um lower loses margin   alignment as a requirement on the die,       trial of run 009 with the grid moved
+               and one row off the block fails.             within 2 um.                                 27.5 um along the strip (2.61%, 2.48%).
 G5    low      The text gave four cuts for V2 to V4 where   Text corrected; the table's figures stand.   Plan, sections 8.1 and 8.3.
                the table used two, and the V8 pitch as a
                deck requirement.
-G6    low      The M7 blockage left out the wider spacing   Figures corrected to 13% of the M7 tracks.   Plan, section 8.1; global route of the
-               next to wide metal.                                                                       new layout.
-G7    low      About 13% of the M7 pins at the north and    None: the straps end at the core edge and    Detailed routing of the new layout.
-               south edges face an M7 strap, twice as       the router jogs those pins on M6.
+G6    low      The M7 blockage left out the wider spacing   Figures corrected to 13% of the M7 tracks.   Plan, section 8.1; global route of run
+               next to wide metal.                                                                       009.
+G7    low      About 13% of the M7 pins at the north and    None: the straps end at the core edge and    Detailed routing of run 009, with no
+               south edges face an M7 strap, twice as       the router jogs those pins on M6.            violation.
                many as with the old pitch.
 ===== ======== ============================================ ============================================ ==========================================
