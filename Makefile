@@ -476,6 +476,7 @@ signoff: final gds views
 	@$(call run_steps,signoff-run $(OWN_CHECKS),keep-going)
 
 # RECORD=1 writes the run's figures to runs/signoff.csv, for later runs to
-# compare with, and RELEASE=1 applies the release bars.
+# compare with. RELEASE=1 applies the release bars and compares with that
+# record, so the command refuses the two in one run.
 signoff-run:
 	signoff run signoff/cfu.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
