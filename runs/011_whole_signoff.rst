@@ -91,7 +91,9 @@ pads and half at M7 and below.
 ================================================================================
 
 The DRC deck ran on 125 of the die's 624 windows, drawn by the command's
-default seed, and no other seed was tried. The bench changed after this run
+default seed. A second draw on the rebuilt layout (``--only drc --seed 2``)
+also found no violation beyond the stock classes; the other windows were
+not checked. The bench changed after this run
 (the traffic's slot maps now follow the bench's seed, and the outbound rate
 is measured over the workload only), so its bench, coverage, mutant, power
 and IR figures are those of the bench before that change.
