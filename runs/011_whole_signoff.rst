@@ -87,7 +87,15 @@ crossing (``--ideal M7``). The result is in the plan, section 8.3: at the
 repack macros about half of the drop lies in the M8 and M9 mesh from the
 pads and half at M7 and below.
 
-4 Not checked here
+4 Record after the bench change
+================================================================================
+
+After the bench change of commit 921e79c, the bench and power figures of
+the record were renewed on the rebuilt layout with ``--only bench,power
+--record``: ``bench_cycles`` went from 5,616 to 5,706 and ``power_mw`` from
+167.51 to 167.14. The throughput and latency figures did not change.
+
+5 Not checked here
 ================================================================================
 
 The DRC deck ran on 125 of the die's 624 windows, drawn by the command's

@@ -1,6 +1,6 @@
 name,figure,value
 cfu,bench_cmd_latency_max,5
-cfu,bench_cycles,5616
+cfu,bench_cycles,5706
 cfu,bench_read_latency_max,6
 cfu,bench_read_lines_per_8_cycles,3
 cfu,bench_rx_cycles_per_flit,8
@@ -14,7 +14,7 @@ cfu,exceptions,12
 cfu,hold_slack_ns,0.006902
 cfu,max_delays_ns,0.889
 cfu,period_ns,0.889
-cfu,power_mw,167.511
+cfu,power_mw,167.144
 cfu,setup_slack_ns,0.056691
 cfu,synth_cells,52376
 cfu,timed_endpoints,76692
