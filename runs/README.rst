@@ -38,6 +38,7 @@ Run   Record                            Stage       WNS ps  TNS ps  Hold   Overf
 009   ``009_power_grid.rst``            ECO         +45.4   0       +10.5  0        0     11,983
 010   ``010_timing_audits.rst``         sign-off    .       .       .      .        .     .
 011   ``011_whole_signoff.rst``         sign-off    +56.7   0       +6.9   .        0     11,983
+012   ``012_release.rst``               sign-off    +56.7   0       +6.9   .        0     11,983
 ===== ================================= =========== ======= ======= ====== ======== ===== ========
 
 A dot marks a figure that the stage does not give.
