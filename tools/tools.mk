@@ -22,11 +22,17 @@ export PLATFORM_DIR
 # Flavours of the kit's cells that synthesis may choose from (R, L, SL)
 SYNTH_FLAVOURS ?= R L SL
 
-# $(call synth_run,BUILD_DIR,QUEUE_DEPTH,FILES)
-synth_run = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) "$(SYNTH_FLAVOURS)" $(3)
+# $(call synth_run,BUILD_DIR,QUEUE_DEPTH,FILES). An SDC file in gatesyn reads
+# only below its own folder and DESIGN_HOME, and the constraints read the
+# grade's design file at the top of the repository.
+synth_run = DESIGN_HOME=$(CURDIR) $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) "$(SYNTH_FLAVOURS)" $(3)
 
 # $(call synth_summary,LOG): cells, area, estimated slack and the self-check
 synth_summary = grep -E "FLOW-04[0-2]|PROOF-001" $(1)
+
+# $(call synth_sdc_failures,LOG): constraint lines that gatesyn could not run,
+# which it reports as warnings only; grep's status is 0 when there are any
+synth_sdc_failures = grep -E "SDC-002\] constraints/" $(1)
 
 SYNTH_LIBS = $(foreach flavour,$(SYNTH_FLAVOURS), \
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(flavour)VT_SS_nldm_211120.lib.gz \
