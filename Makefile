@@ -6,8 +6,49 @@ include tools/tools.mk
 
 QUEUE_DEPTH ?= 6
 
-design_list  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
-design_value = $(shell python3 -c 'import json; print(json.load(open("design.json"))$(1) or "")')
+# ==============================================================================
+# Speed grades
+# ==============================================================================
+
+# GRADE selects the speed grade: 1125 (clk_core at 1.125 GHz, release 1.0,
+# the default) or 1250 (1.25 GHz). A grade has its own design file, sign-off
+# configuration, offset schedule and build folder; the 1.125 GHz grade keeps
+# the paths of release 1.0. The grade's clk_core period is its design file's,
+# which the constraints read through CFU_DESIGN, and the 1.25 GHz design file
+# is written from design.json at the period below (make design-files).
+GRADE  ?= 1125
+GRADES := 1125 1250
+GRADE_PERIOD_NS_1250 := 0.800
+GRADE_NAME_1250      := 1.25 GHz
+
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is not a speed grade; the grades are $(GRADES))
+endif
+
+ifeq ($(GRADE),1125)
+DESIGN_FILE    := design.json
+SIGNOFF_CONFIG := signoff/cfu.toml
+SIGNOFF_NAME   := cfu
+GRADE_BUILD    := build
+GRADE_SUFFIX   :=
+GRADE_NAME     :=
+else
+DESIGN_FILE    := design_$(GRADE).json
+SIGNOFF_CONFIG := signoff/cfu_$(GRADE).toml
+SIGNOFF_NAME   := cfu_$(GRADE)
+GRADE_BUILD    := build/$(GRADE)
+GRADE_SUFFIX   := _$(GRADE)
+GRADE_NAME     := $(GRADE_NAME_$(GRADE))
+endif
+
+# Layout settings that only a grade needs, which flow/settings.tcl sources
+GRADE_SETTINGS := $(wildcard flow/grade_$(GRADE).tcl)
+
+export GRADE
+export CFU_DESIGN := $(abspath $(DESIGN_FILE))
+
+design_list  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))$(1)))')
+design_value = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))$(1) or "")')
 
 RTL_FILES      := $(call design_list,["files"])
 MODEL_FILES    := $(wildcard models/*.sv)
@@ -16,15 +57,15 @@ BENCH_TOP      := $(call design_value,["bench"]["top"])
 BENCH_WORKLOAD := $(call design_value,["bench"]["plusargs"][0])
 BENCH_TIME     := $(call design_value,["bench"].get("timescale"))
 
-SYNTH_DIR       ?= build/synth
+SYNTH_DIR       ?= $(GRADE_BUILD)/synth
 SYNTH_NET       := $(SYNTH_DIR)/cfu_synth.v
-LAYOUT_DIR      ?= build/pnr
+LAYOUT_DIR      ?= $(GRADE_BUILD)/pnr
 SDC_FUNC        ?= constraints/cfu_func.sdc
 SDC_SHIFT       ?= constraints/cfu_shift.sdc
-OFFSET_SCHEDULE ?= doc/clock_offsets.csv
+OFFSET_SCHEDULE ?= doc/clock_offsets$(GRADE_SUFFIX).csv
 
-# The build folder with its links resolved
-BUILD_REAL := $(shell mkdir -p build && cd build && pwd -P)
+# The grade's build folder with the links resolved
+BUILD_REAL := $(shell mkdir -p $(GRADE_BUILD) && cd $(GRADE_BUILD) && pwd -P)
 
 SIGNOFF_JOBS ?= 8
 EARLY_JOBS   ?= 4
@@ -62,15 +103,38 @@ run_steps = passed=0; failed=0; \
 # Continuous integration
 # ==============================================================================
 
-CI_STEPS := signoff-ci synth place check-place check-floorplan equiv-place early
+CI_STEPS := check-design-files signoff-ci synth place check-place check-floorplan equiv-place early ci-grades
 
 ci:
 	@$(call run_steps,$(CI_STEPS),)
 
-SIGNOFF_CI_OUT ?= build/signoff/ci
+# The faster grades' configurations: lock and design, then the early run on
+# the grade's synthesized netlist, which needs no layout
+ci-grades:
+	@for grade in $(filter-out 1125,$(GRADES)); do \
+	    $(MAKE) --no-print-directory GRADE=$$grade ci-grade || exit 1; \
+	done
+
+ci-grade:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI_OUT)
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory early EARLY_INPUT=$(SYNTH_NET)
+
+# The faster grades' design files, written from design.json
+design-files:
+	$(foreach grade,$(filter-out 1125,$(GRADES)),python3 scripts/grade_design.py --base design.json \
+	    --period-ns $(GRADE_PERIOD_NS_$(grade)) --out design_$(grade).json &&) true
+
+check-design-files:
+	$(foreach grade,$(filter-out 1125,$(GRADES)),python3 scripts/grade_design.py --base design.json \
+	    --period-ns $(GRADE_PERIOD_NS_$(grade)) --out design_$(grade).json --check &&) true
+
+.PHONY: ci-grades ci-grade design-files check-design-files
+
+SIGNOFF_CI_OUT ?= build/signoff/ci$(GRADE_SUFFIX)
 
 signoff-ci:
-	signoff run signoff/cfu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI_OUT)
 
 # ==============================================================================
 # Synthesis
@@ -81,13 +145,15 @@ synth: $(SYNTH_NET)
 SYNTH_INPUTS := $(SYNTH_DIR).inputs
 
 $(SYNTH_INPUTS): FORCE
-	@$(call refresh_stamp,$@,$(RTL_FILES) constraints/cfu_func.sdc tools/synth.tcl,$(QUEUE_DEPTH) $(SYNTH_FLAVOURS))
+	@$(call refresh_stamp,$@,$(RTL_FILES) $(DESIGN_FILE) constraints/cfu_func.sdc tools/synth.tcl,$(QUEUE_DEPTH) $(SYNTH_FLAVOURS))
 
 $(SYNTH_NET): $(SYNTH_INPUTS)
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	echo $(QUEUE_DEPTH) > $(SYNTH_DIR)/queue_depth
 	$(call synth_run,$(SYNTH_DIR),$(QUEUE_DEPTH),$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	@if $(call synth_sdc_failures,$(SYNTH_DIR)/synth.log); then \
+	    echo "FAIL: synthesis could not apply these constraint lines"; rm -f $@; exit 1; fi
 	$(call synth_summary,$(SYNTH_DIR)/synth.log)
 
 # ==============================================================================
@@ -98,11 +164,11 @@ BENCH_SEED ?= 1
 
 # The workload run, the first of the bench's runs
 bench:
-	mkdir -p build/bench
+	mkdir -p $(GRADE_BUILD)/bench
 	$(call sim_run,$(BENCH_TOP),$(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES),$(BENCH_WORKLOAD),$(BENCH_SEED),$(BENCH_TIME)) \
-	    > build/bench/workload.log 2>&1 || (tail -20 build/bench/workload.log; exit 1)
-	grep "^FIGURE" build/bench/workload.log || true
-	tail -1 build/bench/workload.log | grep -q "^BENCH PASS"
+	    > $(GRADE_BUILD)/bench/workload.log 2>&1 || (tail -20 $(GRADE_BUILD)/bench/workload.log; exit 1)
+	grep "^FIGURE" $(GRADE_BUILD)/bench/workload.log || true
+	tail -1 $(GRADE_BUILD)/bench/workload.log | grep -q "^BENCH PASS"
 
 model:
 	$(MAKE) -C model
@@ -157,7 +223,7 @@ LAYOUT_STAGES := $(STAGES) $(foreach stage,$(LATER_STAGES),$(if $(wildcard $($(s
 
 stage_database = $(if $(1),$(LAYOUT_DIR)/$(1).odb)
 stage_inputs   = $(call stage_database,$($(1).reads)) $($(1).script) flow/settings.tcl \
-    flow/common.tcl $($(1).extra) $(SYNTH_NET) $(SDC_FUNC)
+    $(GRADE_SETTINGS) flow/common.tcl $($(1).extra) $(SYNTH_NET) $(SDC_FUNC) $(DESIGN_FILE)
 
 define layout_stage
 $(LAYOUT_DIR)/$(1).inputs: FORCE $(call stage_database,$($(1).reads)) $(SYNTH_NET)
@@ -189,7 +255,7 @@ eco:       $(LAYOUT_DIR)/9_eco.odb
 final:     $(LAYOUT_DIR)/10_final.odb
 
 # Netlist of a stage, and a copy without the ports that equivalence leaves out
-netlist_inputs = $(LAYOUT_DIR)/$(1).odb flow/write_netlist.tcl flow/settings.tcl flow/common.tcl
+netlist_inputs = $(LAYOUT_DIR)/$(1).odb flow/write_netlist.tcl flow/settings.tcl $(GRADE_SETTINGS) flow/common.tcl
 
 define stage_netlist
 $(LAYOUT_DIR)/$(1).netlist.inputs: FORCE $(LAYOUT_DIR)/$(1).odb
@@ -228,7 +294,7 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/10_final.odb scripts/merge_gds.py
 # Abstract, timing models, netlist, parasitics and constraints of the final
 # layout in VIEWS_DIR, each read back by the tool that takes it. Each corner's
 # model is written in a session of its own, and the constraints in one more.
-VIEWS_DIR    ?= build/views
+VIEWS_DIR    ?= $(GRADE_BUILD)/views
 VIEW_CORNERS ?= SS TT FF
 VIEW_CHECKS  := $(VIEWS_DIR)/check
 VIEW_ENV      = VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(LAYOUT_ENV)
@@ -355,7 +421,7 @@ $(CELL_DIR)/done: $(CELL_MODELS)
 	touch $@
 
 # No control output may be unknown after reset, in the RTL or in the netlist.
-XCHECK_DIR     := build/xcheck
+XCHECK_DIR     := $(GRADE_BUILD)/xcheck
 XCHECK_BENCH   := tests/cases/xcheck/cfu_xcheck_tb.sv
 XCHECK_NETLIST ?= $(SYNTH_NET)
 
@@ -370,7 +436,7 @@ xcheck: $(XCHECK_NETLIST) $(CELL_DIR)/done
 	grep -H "unknown samples" $(XCHECK_DIR)/rtl.log $(XCHECK_DIR)/netlist.log
 
 # Every chain of the placed layout shifts a pattern from scan_in to scan_out.
-SCAN_DIR     := build/scan
+SCAN_DIR     := $(GRADE_BUILD)/scan
 SCAN_STAGE   ?= 4_place
 SCAN_NETLIST ?= $(LAYOUT_DIR)/$(SCAN_STAGE).v
 SCAN_CHAINS  := $(LAYOUT_DIR)/4_place.chains
@@ -387,7 +453,7 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_DIR)/done
 
 # Clock arrival at the registers and SRAM clock pins of the final layout, and
 # the worst paths at the SRAM clock pins
-OWN_DIR       := build/own
+OWN_DIR       := $(GRADE_BUILD)/own
 CLOCK_CORNERS ?= SS FF
 CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(OWN_DIR)/clock_latency_$(corner).csv)
 CLOCK_PATHS   := $(foreach corner,$(CLOCK_CORNERS),$(OWN_DIR)/clock_paths_$(corner).csv)
@@ -407,16 +473,17 @@ $(CLOCK_CHECKS): check-%: $(CLOCK_REPORTS) scripts/check_clock.py $(OFFSET_SCHED
 
 # The schedule's tables in the plan, from the clock reports of the final
 # layout. LAYOUT_RUN names the run that made that layout.
-LAYOUT_RUN    ?= 009
+LAYOUT_RUN_1125 := 009
+LAYOUT_RUN      ?= $(LAYOUT_RUN_$(GRADE))
 SCHEDULE_DOC  := doc/plan.rst
 
 schedule: check-offsets $(CLOCK_PATHS) scripts/clock_schedule.py
 	python3 scripts/clock_schedule.py write --schedule $(OFFSET_SCHEDULE) --doc $(SCHEDULE_DOC) \
 	    --achieved $(OWN_DIR)/clock_offsets_achieved.csv $(addprefix --latency ,$(CLOCK_REPORTS)) \
-	    $(addprefix --paths ,$(CLOCK_PATHS)) --run "run $(LAYOUT_RUN)"
+	    $(addprefix --paths ,$(CLOCK_PATHS)) --run "run $(LAYOUT_RUN)" --grade "$(GRADE_NAME)"
 
 check-schedule:
-	python3 scripts/clock_schedule.py check --schedule $(OFFSET_SCHEDULE) --doc $(SCHEDULE_DOC)
+	python3 scripts/clock_schedule.py check --schedule $(OFFSET_SCHEDULE) --doc $(SCHEDULE_DOC) --grade "$(GRADE_NAME)"
 
 # Each own check on a bad input of its own, where it must fail with exit 1
 # (a missed offset, a changed schedule, a Liberty model off the flat timing,
@@ -435,6 +502,10 @@ check-bad-inputs:
 	    --pair SS tests/cases/port_arcs_flat.csv tests/cases/port_arcs_flat.csv --report /dev/null)
 	@$(MAKE) --no-print-directory check-power-sources POWER_SOURCES=tests/cases/power_sources_phase1.toml \
 	    > /dev/null 2>&1 && { echo "FAIL: moved feed points passed"; exit 1; } || echo "failed as it should"
+	@$(call expect_failure,scripts/def_digest.py check --def tests/cases/released_def_changed.def \
+	    --digest $(RELEASED_DEF_DIGEST))
+	@$(call expect_failure,scripts/grade_design.py --base design.json --period-ns 0.750 \
+	    --out design_1250.json --check)
 
 # Hold-buffer area and SLVT share of the final layout
 CELL_CHECKS := check-hold-buffers check-slvt
@@ -462,13 +533,22 @@ check-power-sources: $(LAYOUT_DIR)/10_final.odb scripts/power_sources.py
 
 # Constraints and taps of the placed layout
 EARLY_INPUT ?= $(LAYOUT_DIR)/4_place.def
-EARLY_OUT   ?= build/signoff/cfu.early
+EARLY_OUT   ?= build/signoff/$(SIGNOFF_NAME).early
 
 early: $(EARLY_INPUT)
-	signoff run signoff/cfu.toml --early $(EARLY_INPUT) -j $(EARLY_JOBS) --out $(EARLY_OUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j $(EARLY_JOBS) --out $(EARLY_OUT)
+
+# The 1.125 GHz grade's final DEF equals that of release 1.0 apart from the
+# header, so that its recorded figures still hold.
+RELEASED_DEF_DIGEST := runs/release_1.0_def.sha256
+
+check-released-def: $(LAYOUT_DIR)/10_final.odb scripts/def_digest.py
+	python3 scripts/def_digest.py check --def $(LAYOUT_DIR)/final.def --digest $(RELEASED_DEF_DIGEST)
+
+.PHONY: check-released-def
 
 OWN_CHECKS := check-place check-floorplan xcheck scan-sim $(CLOCK_CHECKS) $(CELL_CHECKS) check-schedule \
-    check-power-sources
+    check-power-sources $(if $(filter 1125,$(GRADE)),check-released-def)
 
 # The whole chain to GDS, the sign-off command and the own checks, which all
 # run even where one fails
@@ -479,4 +559,4 @@ signoff: final gds views
 # compare with. RELEASE=1 applies the release bars and compares with that
 # record, so the command refuses the two in one run.
 signoff-run:
-	signoff run signoff/cfu.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)

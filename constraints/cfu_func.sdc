@@ -15,7 +15,25 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # ==============================================================================
 
-set core_period 889
+# The clk_core period is the one that the speed grade's design file gives, so
+# that every grade is constrained by this one file. CFU_DESIGN names that file
+# (design.json, the 1.125 GHz grade, when it is unset); the period is read in
+# ns and set here in whole ps.
+proc design_core_period {} {
+    set design "design.json"
+    if {[info exists ::env(CFU_DESIGN)] && $::env(CFU_DESIGN) ne ""} {
+        set design $::env(CFU_DESIGN)
+    }
+    set channel [open $design r]
+    set text [read $channel]
+    close $channel
+    if {![regexp {"port":\s*"clk_core",\s*"period_ns":\s*([0-9.]+)} $text -> period_ns]} {
+        error "no clk_core period in $design"
+    }
+    return [expr {round($period_ns * 1000.0)}]
+}
+
+set core_period [design_core_period]
 set reg_period  20000
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]

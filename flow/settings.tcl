@@ -116,3 +116,15 @@ set signal_layers          M2-M7
 set clock_layers           M4-M7
 set top_route              M7
 set layer_adjust           {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+
+# ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# A speed grade other than 1.125 GHz may change settings above in
+# flow/grade_GRADE.tcl, which the Makefile counts as an input of every stage.
+set grade                  [setting_from_env GRADE 1125]
+set grade_settings         [file join $flow_dir grade_$grade.tcl]
+if {[file exists $grade_settings]} {
+    source $grade_settings
+}

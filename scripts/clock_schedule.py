@@ -196,6 +196,13 @@ def paragraph(text, run=""):
     return textwrap.fill(text, 80, break_on_hyphens=False).replace("\u00a0", " ")
 
 
+# Each speed grade has its own block of tables, between markers that name the
+# grade; the 1.125 GHz grade's markers name none.
+def markers(grade):
+    suffix = f", {grade} grade" if grade else ""
+    return BEGIN + suffix, END + suffix
+
+
 def generated_block(args):
     schedule_rows = read_rows(args.schedule, ("name", "clock_pins", "serves", "target_ps"))
     schedule = check_clock.read_schedule(args.schedule)
@@ -203,10 +210,11 @@ def generated_block(args):
     slacks = read_paths(args.paths)
     tree, register_count, d2d_count = tree_table(schedule, args.latency)
     run = args.run
+    begin, end = markers(args.grade)
     return "\n\n".join([
-        BEGIN,
+        begin,
         paragraph("The schedule lists every planned offset in the next table. Its rows are "
-        "those of ``doc/clock_offsets.csv``, which the clock tree stage reads."),
+        f"those of ``{args.schedule}``, which the clock tree stage reads."),
         schedule_table(schedule_rows),
         paragraph(f"The offsets that the routed tree of {run} achieves are given in the next "
         "table, in ps. Each offset counts from the mean insertion of the unoffset "
@@ -226,25 +234,26 @@ def generated_block(args):
         paragraph("These tables are written by ``scripts/clock_schedule.py`` (``make "
         "schedule``) from the schedule and the clock reports of the routed "
         "layout, and ``make check-schedule`` holds the first table to the schedule."),
-        END,
+        end,
     ])
 
 
-def split_document(path):
+def split_document(path, grade):
     try:
         with open(path) as text:
             document = text.read()
     except OSError as error:
         raise ScheduleError(f"cannot read {path}: {error}")
-    start = document.find(BEGIN)
-    stop = document.find(END)
+    begin, end = markers(grade)
+    start = document.find(begin + "\n")
+    stop = document.find(end + "\n", max(start, 0))
     if start < 0 or stop < start:
-        raise ScheduleError(f"{path} has no generated clock tables")
-    return document[:start], document[start:stop + len(END)], document[stop + len(END):]
+        raise ScheduleError(f"{path} has no generated clock tables{' of grade ' + grade if grade else ''}")
+    return document[:start], document[start:stop + len(end)], document[stop + len(end):]
 
 
 def write(args):
-    before, _, after = split_document(args.doc)
+    before, _, after = split_document(args.doc, args.grade)
     with open(args.doc, "w") as text:
         text.write(before + generated_block(args) + after)
     print(f"schedule: tables of {args.run} written to {args.doc}")
@@ -255,7 +264,7 @@ def write(args):
 # must give each row of the CSV, and no other.
 def check(args):
     schedule_rows = read_rows(args.schedule, ("name", "clock_pins", "serves", "target_ps"))
-    _, block, _ = split_document(args.doc)
+    _, block, _ = split_document(args.doc, args.grade)
     passed = True
     if schedule_table(schedule_rows) not in block:
         print(f"schedule: the first table of {args.doc} differs from {args.schedule}")
@@ -285,6 +294,7 @@ def main():
     parser.add_argument("--latency", action="append", default=[], help="latency report of a corner")
     parser.add_argument("--paths", action="append", default=[], help="SRAM clock path report of a corner")
     parser.add_argument("--run", default="run 008", help="the run whose layout gave the figures")
+    parser.add_argument("--grade", default="", help="the speed grade's name, for a grade other than 1.125 GHz")
     args = parser.parse_args()
     try:
         if args.action == "write" and not (args.achieved and args.latency and args.paths):

@@ -1,13 +1,9 @@
 # ==============================================================================
-# cfu.toml : sign-off configuration of the channel fan-out unit
+# cfu.toml : sign-off configuration of the channel fan-out unit, 1.125 GHz grade
 # ==============================================================================
 
-include = ["signoff/cfu.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/cfu.limits.toml", "signoff/power_sources.toml", "signoff/cfu_block.toml"]
 design  = "design.json"
-
-# The timing audits of the routed layout run single-threaded for over an
-# hour at 75,000 cells, past the default time-out.
-patience = 3
 
 [files]
 synth = "build/synth/cfu_synth.v"
@@ -18,93 +14,14 @@ gds   = "build/pnr/final.gds"
 # Modes
 # ==============================================================================
 
+# CFU_DESIGN names the design file whose clk_core period the constraints read.
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/cfu_func.sdc"]
+vars = { CFU_DESIGN = "design.json" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/cfu_shift.sdc"]
-
-# The tester's budget at every port in shift mode, 20% of the scan_clk period
-# each way
-[[timing.port]]
-name      = ["*"]
-modes     = ["shift"]
-input_ns  = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-# ==============================================================================
-# Macros
-# ==============================================================================
-
-[[macro]]
-name  = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.sv"]
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
-
-# ==============================================================================
-# Scan
-# ==============================================================================
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flip-flops replace the plain ones and the chains are stitched after placement, so scan_in and scan_out are rewired there"
-
-# ==============================================================================
-# Structure
-# ==============================================================================
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from clk_core to clk_reg flip-flops; they carry data only in scan shift"
-
-[[allow]]
-what   = "unread_input"
-names  = ["reg_addr[0]", "reg_addr[1]"]
-reason = "reg_addr is a byte address of 32-bit words, and the register block ignores its low two bits"
-
-# ==============================================================================
-# Clock domain crossings
-# ==============================================================================
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n", "rst_reg_n"]
-modes  = ["func"]
-reason = "both resets are asserted asynchronously and released through their own two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_regs.config_toggle*", "u_regs.status_request*"]
-reason = "the configuration toggle and the status request enter clk_core through two-flop synchronizers"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_regs.u_core.config_seen*", "u_regs.u_core.reload_request*", "u_regs.u_core.status_ack*", "u_regs.u_core.core_reset_active*"]
-reason = "the toggle echo, the reload request, the status acknowledge and the core reset flag enter clk_reg through two-flop synchronizers"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regs.config_data*", "u_regs.status_select*"]
-reason = "held in clk_reg while the toggle or request that loads them is synchronized into clk_core"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regs.u_core.status_data*"]
-reason = "held in clk_core from the capture until the synchronized acknowledge loads it into reg_rdata"
-
-# ==============================================================================
-# Coverage
-# ==============================================================================
-
-[[coverage.exclude]]
-module = "cfu_regs_core"
-text   = ["default: status_value"]
-reason = "status_select is loaded only for the core registers at indices 4 to 10, as their index less 4, so it never holds 7"
+vars = { CFU_DESIGN = "design.json" }
