@@ -336,14 +336,14 @@ views-check:
 
 .PHONY: views-write views-check
 
-# Picture of the routed layout for the README: the SRAMs by their M1
-# obstruction and the M7 wiring over the cells
-PICTURE := doc/images/cfu_layout.png
+# Picture of the routed layout for the README and the plan: the SRAMs, the
+# cells coloured by unit and the clk_core tree
+PICTURE    := doc/images/cfu_floorplan$(GRADE_SUFFIX).png
+PYTHON_KIT ?= $(or $(PYTHON_EXE),python3)
 
-picture: $(LAYOUT_DIR)/10_final.odb flow/picture.tcl
-	PICTURE_LAYERS="M1 M7" PICTURE_DEF=$(abspath $(LAYOUT_DIR)/10_final.def) PICTURE_FILE=$(abspath $(PICTURE)) \
-	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 2 flow/picture.tcl \
-	    > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/picture.log; exit 1)
+picture: $(LAYOUT_DIR)/10_final.odb scripts/floorplan_picture.py
+	$(PYTHON_KIT) scripts/floorplan_picture.py --def $(LAYOUT_DIR)/10_final.def --lef $(GDS_LEFS) \
+	    --png $(PICTURE) > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/picture.log; exit 1)
 
 .PHONY: picture
 
@@ -507,11 +507,37 @@ check-bad-inputs:
 	@$(call expect_failure,scripts/grade_design.py --base design.json --period-ns 0.750 \
 	    --out design_1250.json --check)
 
+# Setup endpoints of a final layout by path class at SS, under CLASS_SLACK_PS.
+# The grade's period applies, so that GRADE=1250 LAYOUT_DIR=build/pnr times
+# the 1.125 GHz layout at 800 ps. The layout is taken as it stands and never
+# rebuilt here, since another grade's inputs would rebuild it.
+CLASS_SLACK_PS ?= 0
+CLASS_REPORT   ?= $(OWN_DIR)/path_classes
+
+path-classes: scripts/path_classes.tcl
+	@test -f $(LAYOUT_DIR)/10_final.def || { echo "FAIL: no final layout in $(LAYOUT_DIR)"; exit 1; }
+	mkdir -p $(dir $(CLASS_REPORT))
+	SLACK_MAX=$(CLASS_SLACK_PS) OUT=$(abspath $(CLASS_REPORT).csv) REPORT=$(abspath $(CLASS_REPORT).txt) $(LAYOUT_ENV) \
+	    $(call pnr_run,scripts/path_classes.tcl,$(CLASS_REPORT).log) > /dev/null \
+	    || (tail -20 $(CLASS_REPORT).log; exit 1)
+	cat $(CLASS_REPORT).txt
+
+.PHONY: path-classes
+
 # Hold-buffer area and SLVT share of the final layout
 CELL_CHECKS := check-hold-buffers check-slvt
 
 $(CELL_CHECKS): check-%: $(LAYOUT_DIR)/10_final.odb scripts/check_cells.py
 	python3 scripts/check_cells.py $(subst -,_,$*) --def $(LAYOUT_DIR)/10_final.def
+
+# Both shares at each stage that has been built, without rebuilding any
+cell-shares:
+	@for stage in 4_place 7_cts 8_route 9_eco 10_final; do \
+	    test -f $(LAYOUT_DIR)/$$stage.def || continue; \
+	    for check in hold_buffers slvt; do \
+	        echo "$$stage $$(python3 scripts/check_cells.py $$check --def $(LAYOUT_DIR)/$$stage.def | tail -2 | head -1)"; \
+	    done; \
+	done
 
 # The feed points that sign-off reads, against those of the final layout's
 # straps under the die's bump pads
@@ -525,7 +551,7 @@ check-power-sources: $(LAYOUT_DIR)/10_final.odb scripts/power_sources.py
 	    || { echo "FAIL: $(POWER_SOURCES) differs from the feed points of $(LAYOUT_DIR)/final.def"; exit 1; }
 	@echo "pass: $(POWER_SOURCES) matches the final layout"
 
-.PHONY: $(CLOCK_CHECKS) $(CELL_CHECKS) schedule check-schedule check-bad-inputs check-power-sources
+.PHONY: $(CLOCK_CHECKS) $(CELL_CHECKS) cell-shares schedule check-schedule check-bad-inputs check-power-sources
 
 # ==============================================================================
 # Sign-off
