@@ -395,9 +395,10 @@ check-place: $(LAYOUT_DIR)/4_place.odb
 	    exit $$status
 
 # Outline, macros, pins, chains and routing layers against the floorplan
-check-floorplan: $(LAYOUT_DIR)/2_scan_swap.def $(LAYOUT_DIR)/4_place.def
+check-floorplan: $(LAYOUT_DIR)/2_scan_swap.def $(LAYOUT_DIR)/4_place.def scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/2_scan_swap.def \
-	    --placed $(LAYOUT_DIR)/4_place.def > $(LAYOUT_DIR)/check_floorplan.log \
+	    --placed $(LAYOUT_DIR)/4_place.def $(addprefix --settings ,flow/settings.tcl $(GRADE_SETTINGS)) \
+	    --limits signoff/$(SIGNOFF_NAME).limits.toml > $(LAYOUT_DIR)/check_floorplan.log \
 	    || (grep -v "^pass" $(LAYOUT_DIR)/check_floorplan.log; exit 1)
 	tail -1 $(LAYOUT_DIR)/check_floorplan.log
 

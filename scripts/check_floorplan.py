@@ -177,8 +177,19 @@ def check_outline(report, floorplan, settings, sizes):
         used += width * height
     target = float(settings["utilization"])
     utilization = used / core_area
-    report.check(abs(utilization - target) <= 0.005,
-                 f"utilization at the floorplan {100 * utilization:.2f} %, target {100 * target:.0f} %")
+    # Once the outline is frozen, the utilization is whatever the grade's
+    # netlist gives in it, so only the outline itself is held.
+    frozen = settings.get("core_frozen", "").split()
+    if frozen:
+        width, height = (float(value) for value in frozen)
+        report.check(abs(floorplan.um(xs1 - xs0) - width) < 0.001 and abs(floorplan.um(ys1 - ys0) - height) < 0.001,
+                     f"core {floorplan.um(xs1 - xs0):.3f} x {floorplan.um(ys1 - ys0):.3f} um, "
+                     f"frozen outline {width:.3f} x {height:.3f} um")
+        print(f"note  utilization at the floorplan {100 * utilization:.2f} % in the frozen outline, "
+              f"{100 * target:.0f} % at RTL freeze")
+    else:
+        report.check(abs(utilization - target) <= 0.005,
+                     f"utilization at the floorplan {100 * utilization:.2f} %, target {100 * target:.0f} %")
     aspect = (xs1 - xs0) / (ys1 - ys0)
     wanted = float(settings["aspect_ratio"])
     report.check(abs(aspect - wanted) / wanted <= 0.02, f"core aspect {aspect:.2f}, target {wanted:.0f}:1")
@@ -389,16 +400,20 @@ def main():
     parser = argparse.ArgumentParser(description="Hold the placed layout to its floorplan and scan targets.")
     parser.add_argument("--floorplan", default=os.path.join(root, "build/pnr/2_scan_swap.def"))
     parser.add_argument("--placed", default=os.path.join(root, "build/pnr/4_place.def"))
-    parser.add_argument("--settings", default=os.path.join(root, "flow/settings.tcl"))
+    parser.add_argument("--settings", action="append",
+                        help="layout settings, then a grade's own, each overriding the one before")
     parser.add_argument("--limits", default=os.path.join(root, "signoff/cfu.limits.toml"))
     parser.add_argument("--pin-order", default=os.path.join(root, "doc/pin_order.csv"))
     parser.add_argument("--platform", default=platform)
     arguments = parser.parse_args()
 
-    for path in (arguments.floorplan, arguments.placed, arguments.settings, arguments.limits):
+    arguments.settings = arguments.settings or [os.path.join(root, "flow/settings.tcl")]
+    for path in (arguments.floorplan, arguments.placed, *arguments.settings, arguments.limits):
         if not os.path.exists(path):
             sys.exit(f"FAIL  missing input {path}")
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings:
+        settings.update(read_settings(path))
     limits = tomllib.load(open(arguments.limits, "rb"))
     lef_dir = os.path.join(arguments.platform, "lef")
     lefs = [os.path.join(lef_dir, name) for name in sorted(os.listdir(lef_dir))
