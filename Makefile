@@ -103,10 +103,24 @@ run_steps = passed=0; failed=0; \
 # Continuous integration
 # ==============================================================================
 
-CI_STEPS := check-design-files signoff-ci synth place check-place check-floorplan equiv-place early ci-grades
+CI_STEPS := check-design-files ci-flow ci-early
 
 ci:
 	@$(call run_steps,$(CI_STEPS),)
+
+# The sign-off command's bench checks beside synthesis and placement, and
+# then the early run of this grade beside the other grades' checks, since
+# each early run is mostly single-threaded timing sessions
+CI_FLOW := synth place check-released-place check-place check-floorplan equiv-place
+
+ci-flow:
+	$(MAKE) --no-print-directory -j 2 signoff-ci ci-flow-steps
+
+ci-flow-steps:
+	@$(call run_steps,$(CI_FLOW),)
+
+ci-early:
+	$(MAKE) --no-print-directory -j 2 early ci-grades
 
 # The faster grades' configurations: lock and design, then the early run on
 # the grade's synthesized netlist, which needs no layout
@@ -119,6 +133,7 @@ ci-grade:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI_OUT)
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory early EARLY_INPUT=$(SYNTH_NET)
+	$(MAKE) --no-print-directory place check-place check-floorplan equiv-place
 
 # The faster grades' design files, written from design.json
 design-files:
@@ -129,7 +144,7 @@ check-design-files:
 	$(foreach grade,$(filter-out 1125,$(GRADES)),python3 scripts/grade_design.py --base design.json \
 	    --period-ns $(GRADE_PERIOD_NS_$(grade)) --out design_$(grade).json --check &&) true
 
-.PHONY: ci-grades ci-grade design-files check-design-files
+.PHONY: ci-flow ci-flow-steps ci-early ci-grades ci-grade design-files check-design-files
 
 SIGNOFF_CI_OUT ?= build/signoff/ci$(GRADE_SUFFIX)
 
@@ -475,6 +490,7 @@ $(CLOCK_CHECKS): check-%: $(CLOCK_REPORTS) scripts/check_clock.py $(OFFSET_SCHED
 # The schedule's tables in the plan, from the clock reports of the final
 # layout. LAYOUT_RUN names the run that made that layout.
 LAYOUT_RUN_1125 := 009
+LAYOUT_RUN_1250 := 015
 LAYOUT_RUN      ?= $(LAYOUT_RUN_$(GRADE))
 SCHEDULE_DOC  := doc/plan.rst
 
@@ -503,8 +519,8 @@ check-bad-inputs:
 	    --pair SS tests/cases/port_arcs_flat.csv tests/cases/port_arcs_flat.csv --report /dev/null)
 	@$(MAKE) --no-print-directory check-power-sources POWER_SOURCES=tests/cases/power_sources_phase1.toml \
 	    > /dev/null 2>&1 && { echo "FAIL: moved feed points passed"; exit 1; } || echo "failed as it should"
-	@$(call expect_failure,scripts/def_digest.py check --def tests/cases/released_def_changed.def \
-	    --digest $(RELEASED_DEF_DIGEST))
+	@$(call expect_failure,scripts/def_digest.py check --digest $(RELEASED_DIGESTS) \
+	    --file final.def=tests/cases/released_def_changed.def)
 	@$(call expect_failure,scripts/grade_design.py --base design.json --period-ns 0.750 \
 	    --out design_1250.json --check)
 
@@ -565,14 +581,19 @@ EARLY_OUT   ?= build/signoff/$(SIGNOFF_NAME).early
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j $(EARLY_JOBS) --out $(EARLY_OUT)
 
-# The 1.125 GHz grade's final DEF equals that of release 1.0 apart from the
-# header, so that its recorded figures still hold.
-RELEASED_DEF_DIGEST := runs/release_1.0_def.sha256
+# The 1.125 GHz grade's netlist, placed DEF and final DEF equal those of
+# release 1.0 (a DEF apart from its header), so that its recorded figures
+# still hold. CI checks the first two, make signoff the last.
+RELEASED_DIGESTS := runs/release_1.0.sha256
+
+check-released-place: $(SYNTH_NET) $(LAYOUT_DIR)/4_place.odb scripts/def_digest.py
+	python3 scripts/def_digest.py check --digest $(RELEASED_DIGESTS) \
+	    --file cfu_synth.v=$(SYNTH_NET) --file 4_place.def=$(LAYOUT_DIR)/4_place.def
 
 check-released-def: $(LAYOUT_DIR)/10_final.odb scripts/def_digest.py
-	python3 scripts/def_digest.py check --def $(LAYOUT_DIR)/final.def --digest $(RELEASED_DEF_DIGEST)
+	python3 scripts/def_digest.py check --digest $(RELEASED_DIGESTS) --file final.def=$(LAYOUT_DIR)/final.def
 
-.PHONY: check-released-def
+.PHONY: check-released-place check-released-def
 
 OWN_CHECKS := check-place check-floorplan xcheck scan-sim $(CLOCK_CHECKS) $(CELL_CHECKS) check-schedule \
     check-power-sources $(if $(filter 1125,$(GRADE)),check-released-def)

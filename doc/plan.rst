@@ -779,9 +779,23 @@ north macros lie 59 um from the nearest VDD bump, close to the corner case.
 The local terms at the macros (M4 supply stripes, V4, the macro grid's M5
 straps, V5, M6 and V6) come to 8 to 9 mV against the 6.8 mV the estimate and
 the review gave. The third column is the bottom row just west of the write
-buffer of channel 6, at the end of rails that the macro's halo cuts. Its
-local drop was not traced further. The average drop on VDD is 0.44 mV below
-M7 and 3.7 mV in all.
+buffer of channel 6, at the end of rails that the macro's halo cuts. The
+average drop on VDD is 0.44 mV below M7 and 3.7 mV in all.
+
+The drop west of write buffer 6 was traced on the sign-off grid netlist of
+run 011, re-solved outside the sign-off command with its own sinks and feed
+points (it matched the command's node voltages within 1 uV). The core M5
+straps follow a fixed 5.4 um pattern from the core origin, and the macro's
+halo ends the rows at x = 42.39 um. The last VDD strap that reaches those
+rails stands at x = 37.53 um, and the next one falls inside the halo, so
+the last 4.86 um of the two bottom VDD rails are fed from their west end
+only. These rails also lie below the lowest VDD M6 strap (y = 5.13 um), and
+the clock buffer of the macro (22 uW) and several port input buffers sit on
+that stub, which draws 115 uA. The drop there splits into 4.2 mV above M6,
+3.3 mV along the M5 strap, 3.0 mV in the V2 to V4 stack and 6.9 mV along
+the rail end (17.5 mV in all at the worst node). The same pattern gives
+16.5 mV on VSS west of write buffer 2. One M5 strap of each net at every
+row end beside a macro halo removes it (section 13.4).
 
 The grid of run 006, with 1.6 um M8 and M9 straps 21.6 um apart and one
 feed point for each bump, dropped 90.6 mV (12.9%) on VDD and 99.8 mV
@@ -1202,3 +1216,226 @@ the last beat's transfer, which is sooner than the real loop.
 
 Neither model covers the outbound path: the lane arbiters, the repack slots
 and tags, and the packer's output buffer are left to the testbench.
+
+13 Speed grade 1.25 GHz
+================================================================================
+
+13.1 Grade
+--------------------------------------------------------------------------------
+
+The 1.25 GHz grade is the same block in the same die slot with clk_core at
+800 ps. Every other target is that of the 1.125 GHz grade, and the port
+budgets and uncertainties stay in absolute time. The outline, pin order,
+macro placement, 20 scan chains and the names of modes, clocks and ports
+are unchanged, since the neighbours are. The grade is synthesized from the
+frozen RTL at its own period, and its utilization is what that netlist
+gives in the frozen outline (52.05% at the floorplan, against 52.00% for
+the 1.125 GHz grade). The floorplan check holds it to the frozen outline and
+pin order, and to at most 57% at the floorplan, which leaves the growth of
+run 009 from the floorplan to routing (4.3 points) below the placement
+density of 62%.
+
+``make GRADE=1250`` selects the grade. Its design file ``design_1250.json``
+is written from ``design.json`` at 0.800 ns by ``scripts/grade_design.py``,
+and adds ``+period_ns=0.8`` to every bench run. The constraints read the
+clk_core period from the grade's design file, so both grades share one SDC.
+Settings that only the grade needs are in ``flow/grade_1250.tcl``, and its
+builds go to ``build/1250/``. The 1.125 GHz grade's database stays as
+released, and its ``make signoff`` holds its final DEF to that of release
+1.0.
+
+13.2 Budget at 800 ps
+--------------------------------------------------------------------------------
+
+The time left for logic and wires in each kind of path is derived in the
+next table, at SS, in ps. A flip-flop launches 92 ps after its clock and
+needs 41 ps of setup (SDFHx1, RVT). An SRAM gives its data 240 ps after
+its clock and needs 55 ps of setup, both derated by 10% from the typical
+view. The SRAM clock pins run early by their scheduled offset (30 ps at the
+write buffers, 50 ps at the repack macros), which an input pays and an
+output gains. Port budgets count from the mean clock arrival at the port
+registers, so the insertion delay cancels and only the spread of those
+registers (up to 40 ps) moves the figure. On-chip variation takes 5% of
+the data path.
+
+=================== ======= ============ ========== ========= ======== =====
+Path                Period  Uncertainty  Launch     Capture   OCV      Left
+=================== ======= ============ ========== ========= ======== =====
+register to         800     27           92         41        30       610
+register
+into a write        800     27           92         55 + 30   28       568
+buffer
+into a repack       800     27           92         55 + 50   27       549
+macro
+out of a write      800     27           240 - 30   41        25       497
+buffer
+out of a repack     800     27           240 - 50   41        26       516
+macro
+channel input       800     27           320        41        20       392
+channel output      800     27           92         320       18       343
+D2D input           800     27           400        41        16       316
+D2D output          800     27           92         400       14       267
+=================== ======= ============ ========== ========= ======== =====
+
+Each figure is 85 to 89 ps below that of the 1.125 GHz grade, since the
+derate shrinks with the path, so a class fails at 800 ps wherever it had
+less than about 85 ps of slack at 889 ps.
+
+13.3 Path classes
+--------------------------------------------------------------------------------
+
+The routed layout of release 1.0, timed at 800 ps, fails in three path
+classes (run 013). The classes and their worst setup slack at SS, on that
+layout and on the grade's own, are given in the next table, in ps.
+
+====================================== ========== ============ =====================================
+Class                                  1.0 layout Grade layout Change for the grade
+                                       at 800 ps
+====================================== ========== ============ =====================================
+decoder loop: rx beat registers into   -43.7      +56.2        synthesis at 800 ps
+``line_taken``, ``line_flags``,
+``cmd_free``, ``claim_pending`` and
+``req_short``
+input port ``chN_wr_ready`` into the   -34.0      +51.2        synthesis at 800 ps
+write port
+output port ``d2d_tx_data``            -1.4       above +60    synthesis at 800 ps
+====================================== ========== ============ =====================================
+
+The decoder loop is the tightest class. Its registers feed their own next
+value through the acceptance of the beat's slots, one beat a cycle, so a
+stage inside the loop halves the flit rate and one ahead of it breaks the
+5-cycle command latency. It must close within the cycle. The rx beat
+registers that launch it are D2D port registers, held within 40 ps of
+their mean, so their own clock cannot be moved early. A late clock on the
+loop registers is limited by the paths that they launch, which had as
+little as -2.5 ps at 800 ps on the release 1.0 layout (``line_taken`` to
+``line_count``), and it would be a planned offset in the grade's schedule.
+It was kept in reserve and was not needed. At 889 ps synthesis traded about 240 ps of estimated spare
+time for area. Built for 800 ps from the same RTL and script, with
+0.1% more area, its netlist closes every class after the tree and repair
+with the placement, tree and closing settings of the 1.125 GHz grade.
+Hold at FF, the hold-buffer share and the SLVT share at each stage are
+given in the run records (5.79% and 10.60% on the first layout, run 013).
+
+13.4 Power grid and static drop
+--------------------------------------------------------------------------------
+
+The grade draws 184.5 mW at the workload (run 013), 10.4% more than the
+1.125 GHz grade: 8.6 mW more in the cells and 8.8 mW more in the macros,
+whose power the grade's limits scale by 1250/1125. On the grid of release
+1.0 the drop rose to 20.2 mV on VDD at repack macro 1 and 19.1 mV on VSS at
+repack macro 2, which leaves 0.8 mV of the 21 mV limit. About half of the
+drop at those macros lies in M7 and below (section 8.3).
+
+The grade's grid therefore changes over the repack column only, in the
+repack macros' own grid: its M5 straps stand at 1.35 um instead of 2.7 um,
+and M7 straps at 5.4 um replace the core's 10.8 um straps over the macros.
+The rest of the grid is that of section 8.1. The candidates were judged on
+the routed layout of run 013, with the grid rebuilt by the stage's commands
+and the sign-off IR analysis solved again with the same instance powers
+and feed points (run 014). Their drops and the signal tracks that they take
+over the column are given in the next table.
+
+============================== ========= ========= ============= ============
+Grid over the repack column    VDD mV    VSS mV    M7 tracks of  M5 tracks of
+                                                   262           349
+============================== ========= ========= ============= ============
+release 1.0                    20.2      19.1      34            102
+M7 at 2.7 um                   18.0      18.1      141           102
+M7 at 5.4 um                   18.0      18.1      82            102
+M5 at 1.35 um                  18.2      18.1      34            151
+M7 at 5.4 um and M5 at 1.35 um see 14.4  see 14.4  82            151
+============================== ========= ========= ============= ============
+
+With the column relieved, the worst drop moves to the row ends beside the
+write-buffer halos (section 8.3), at 18.0 mV on VDD west of write buffer 6
+and 18.1 mV on VSS west of write buffer 2. M5 straps at those row ends
+take them to about 10 mV in the same analysis, but the router marked every
+M3 pad of their via stacks as a RECTONLY fault (6,800 markers), and they
+were not adopted. The M7 straps at 2.7 um would gain nothing more while the
+row ends set the worst drop, and take 59 more of the column's M7 tracks,
+which carry the return lanes over the macros.
+
+13.5 Offset schedule
+--------------------------------------------------------------------------------
+
+The grade keeps the three offsets of section 9.2 at the same targets, in
+its own schedule ``doc/clock_offsets_1250.csv``, which the grade's clock tree
+stage reads and its own checks judge. The loop and port classes closed
+without a late clock, so the grade adds no offset.
+
+.. begin generated clock tables, 1.25 GHz grade
+
+The schedule lists every planned offset in the next table. Its rows are those of
+``doc/clock_offsets_1250.csv``, which the clock tree stage reads.
+
+============ =============================================== ====== ==========================
+Offset       Clock pins                                      Target Path served
+                                                             ps
+============ =============================================== ====== ==========================
+wbuf_clk     u_inbound.g_channel[*].u_wbuf_ram.u_ram/clk     -30    hold at the write-buffer
+                                                                    inputs (address, enables,
+                                                                    write data) and the row
+                                                                    read into the write port
+repack_wclk  u_outbound.u_repack.g_macro[*].u_ram.u_ram/wclk -50    hold at the repack write
+                                                                    inputs from the lane write
+                                                                    registers
+repack_rclk  u_outbound.u_repack.g_macro[*].u_ram.u_ram/rclk -50    slot read from the repack
+                                                                    buffer across the strip
+                                                                    into the outbound output
+                                                                    buffer
+============ =============================================== ====== ==========================
+
+The offsets that the routed tree of run 015 achieves are given in the next
+table, in ps. Each offset counts from the mean insertion of the unoffset
+flip-flops at the same corner, and a range runs over the row's pins. The error
+is the largest distance of a pin's offset from its target.
+
+============ ==== ============== ======== ============== ============== ==============
+Offset       Pins Offset SS      Error SS Offset FF      Insertion SS   Insertion FF
+============ ==== ============== ======== ============== ============== ==============
+wbuf_clk     12   -38.8 to -21.2 8.8      -25.9 to -15.7 270.6 to 288.1 186.0 to 196.2
+repack_wclk  4    -57.2 to -51.4 7.2      -39.2 to -29.7 252.1 to 257.9 172.7 to 182.2
+repack_rclk  4    -57.1 to -51.3 7.1      -39.1 to -29.5 252.2 to 258.0 172.8 to 182.3
+============ ==== ============== ======== ============== ============== ==============
+
+The worst slack of each check at the scheduled pins, on the routed layout of
+run 015, is given in the next table. The slack without the offset is derived
+from each pin's achieved offset at that corner, not timed again. An early clock
+pin gains hold slack at the SRAM's inputs and setup slack at its outputs, and
+pays for it on the other two checks.
+
+============ ========================== ====== ====== ======== ==========
+Offset       Check                      Corner Effect Slack ps Without ps
+============ ========================== ====== ====== ======== ==========
+wbuf_clk     hold into the SRAM         FF     gains  17.7     -8.2
+wbuf_clk     setup into the SRAM        SS     pays   108.1    145.9
+wbuf_clk     hold out of the SRAM       SS     pays   135.6    172.1
+wbuf_clk     setup out of the SRAM      SS     gains  248.5    215.3
+repack_wclk  hold into the SRAM         FF     gains  25.5     -5.9
+repack_wclk  setup into the SRAM        SS     pays   257.5    311.2
+repack_rclk  hold into the SRAM         FF     gains  28.7     -2.0
+repack_rclk  setup into the SRAM        SS     pays   178.1    234.6
+repack_rclk  hold out of the SRAM       FF     pays   161.7    199.4
+repack_rclk  setup out of the SRAM      SS     gains  168.3    112.3
+============ ========================== ====== ====== ======== ==========
+
+The clk_core tree of run 015 gives the figures in the next table, over 15,995
+unoffset flip-flops and the 523 flip-flops on the D2D port paths, whose
+insertion the adapter matches.
+
+====================================== ============== ============== =========
+Figure                                 SS ps          FF ps          Limit ps
+====================================== ============== ============== =========
+Insertion, latest unoffset flip-flop   347.2          237.5          350 at SS
+Insertion, mean of unoffset flip-flops 309.3          211.9          .
+Skew among unoffset flip-flops         59.3           44.6           80
+Insertion, D2D port registers          293.1 to 318.2 199.5 to 220.7 .
+Insertion, D2D port registers, mean    313.7          216.4          .
+====================================== ============== ============== =========
+
+These tables are written by ``scripts/clock_schedule.py`` (``make schedule``)
+from the schedule and the clock reports of the routed layout, and ``make
+check-schedule`` holds the first table to the schedule.
+
+.. end generated clock tables, 1.25 GHz grade

@@ -68,11 +68,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 # The SRAMs bring their supplies as M4 stripes across the macro. M5 straps
 # cross them and meet the core's M6 straps above. The grids' halo stays inside
 # the rows' halo, so that the core straps still reach the last rail.
-foreach {grid master pitch} [list wbuf $wbuf_master $m5_pitch repack $repack_master [expr {$m5_pitch / 2}]] {
+foreach {grid master pitch} [list wbuf $wbuf_master $m5_pitch repack $repack_master $repack_m5_pitch] {
     define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $master -halo $macro_grid_halo
     add_pdn_stripe  -grid $grid -layer M5 -width $m5_width -pitch $pitch -offset [expr {$pitch / 4}]
     add_pdn_connect -grid $grid -layers {M4 M5}
     add_pdn_connect -grid $grid -layers {M5 M6}
+}
+
+# M7 straps of the repack grid replace the core's over the repack macros.
+if {$repack_m7_pitch ne ""} {
+    add_pdn_stripe  -grid repack -layer M7 -width $m7_width -pitch $repack_m7_pitch -offset [expr {$repack_m7_pitch / 4}]
+    add_pdn_connect -grid repack -layers {M6 M7} -cut_pitch $v6_cut_pitch
+    add_pdn_connect -grid repack -layers {M7 M8}
 }
 
 pdngen

@@ -78,6 +78,10 @@ set top_width              2.0
 set top_pitch              6.0
 set v6_cut_pitch           0.078
 set v8_cut_pitch           0.114
+# The repack column draws about four times the average current, so its
+# macro grid has M5 at half the core pitch. A grade may add M7 straps over it.
+set repack_m5_pitch        2.7
+set repack_m7_pitch        {}
 
 # ------------------------------------------------------------------------------
 # Placement and scan

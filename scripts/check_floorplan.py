@@ -164,6 +164,12 @@ def pins_face(component, pin_side, sizes):
     return "west" if left != mirrored else "east"
 
 
+# A netlist in the frozen outline must leave room for the taps, tree, repair
+# and scan that layout adds (52.0% at the floorplan to 56.3% routed in run
+# 009) below the placement density of 62%.
+FROZEN_UTILIZATION_MAX = 0.57
+
+
 def check_outline(report, floorplan, settings, sizes):
     xs0 = min(row[0] for row in floorplan.rows)
     ys0 = min(row[1] for row in floorplan.rows)
@@ -185,8 +191,9 @@ def check_outline(report, floorplan, settings, sizes):
         report.check(abs(floorplan.um(xs1 - xs0) - width) < 0.001 and abs(floorplan.um(ys1 - ys0) - height) < 0.001,
                      f"core {floorplan.um(xs1 - xs0):.3f} x {floorplan.um(ys1 - ys0):.3f} um, "
                      f"frozen outline {width:.3f} x {height:.3f} um")
-        print(f"note  utilization at the floorplan {100 * utilization:.2f} % in the frozen outline, "
-              f"{100 * target:.0f} % at RTL freeze")
+        report.check(utilization <= FROZEN_UTILIZATION_MAX,
+                     f"utilization at the floorplan {100 * utilization:.2f} % in the frozen outline, "
+                     f"{100 * target:.0f} % at RTL freeze, at most {100 * FROZEN_UTILIZATION_MAX:.0f} %")
     else:
         report.check(abs(utilization - target) <= 0.005,
                      f"utilization at the floorplan {100 * utilization:.2f} %, target {100 * target:.0f} %")

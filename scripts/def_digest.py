@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
-"""Digest of a DEF without its header, to hold a released layout unchanged.
+"""Digests of released build files, to hold a released grade unchanged.
 
-The header is every line before DIEAREA (version, dividers, bus characters,
-design name and units); the digest is SHA-256 over the rest of the file.
+A DEF is digested from its DIEAREA line on, so that its header (version,
+dividers, design name and units) may differ; any other file is digested
+whole. The digest file holds one row a file, '<sha256>  <name>'.
 
-    def_digest.py write --def final.def --digest FILE --release NAME
-    def_digest.py check --def final.def --digest FILE
+    def_digest.py write --digest FILE --release TEXT --file NAME=PATH ...
+    def_digest.py check --digest FILE --file NAME=PATH ...
 
-check exits 1 where the digests differ, where the DEF has no DIEAREA line,
-or where the digest file holds no digest.
+check exits 1 where a digest differs or is missing, or where a DEF has no
+DIEAREA line.
 """
 
 import argparse
@@ -16,9 +17,9 @@ import hashlib
 import sys
 
 
-def body_digest(path):
+def file_digest(path):
     digest = hashlib.sha256()
-    in_body = False
+    in_body = not path.endswith(".def")
     with open(path, "rb") as handle:
         for line in handle:
             if not in_body and line.startswith(b"DIEAREA"):
@@ -30,42 +31,62 @@ def body_digest(path):
     return digest.hexdigest()
 
 
-def read_digest(path):
+def read_digests(path):
+    digests = {}
     with open(path) as handle:
         for line in handle:
-            if line.strip() and not line.startswith("#"):
-                fields = line.split()
-                if len(fields[0]) == 64:
-                    return fields[0]
-    raise ValueError(f"{path} holds no digest")
+            fields = line.split()
+            if len(fields) == 2 and not line.startswith("#") and len(fields[0]) == 64:
+                digests[fields[1]] = fields[0]
+    if not digests:
+        raise ValueError(f"{path} holds no digest")
+    return digests
+
+
+def named_files(pairs):
+    files = []
+    for pair in pairs:
+        name, _, path = pair.partition("=")
+        if not path:
+            raise ValueError(f"--file {pair} is not NAME=PATH")
+        files.append((name, path))
+    return files
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("action", choices=["write", "check"])
-    parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--digest", required=True)
+    parser.add_argument("--file", action="append", required=True, help="NAME=PATH")
     parser.add_argument("--release", default="")
     args = parser.parse_args()
 
     try:
-        built = body_digest(args.def_file)
+        files = named_files(args.file)
+        built = {name: file_digest(path) for name, path in files}
         if args.action == "write":
             with open(args.digest, "w") as handle:
-                handle.write("# Written by scripts/def_digest.py: SHA-256 of the final DEF of "
-                             f"{args.release} from its DIEAREA line on\n")
-                handle.write(f"{built}  final.def\n")
+                handle.write(f"# Written by scripts/def_digest.py: SHA-256 of the build files of {args.release},\n")
+                handle.write("# a DEF from its DIEAREA line on\n")
+                for name, _ in files:
+                    handle.write(f"{built[name]}  {name}\n")
             print(f"wrote {args.digest}")
             return 0
-        released = read_digest(args.digest)
+        released = read_digests(args.digest)
     except (OSError, ValueError) as error:
         print(f"FAIL: {error}")
         return 1
-    if built != released:
-        print(f"FAIL: {args.def_file} differs from the released layout ({built[:12]} against {released[:12]})")
-        return 1
-    print(f"pass: {args.def_file} equals the released layout apart from the header ({built[:12]})")
-    return 0
+    failures = 0
+    for name, path in files:
+        if name not in released:
+            print(f"FAIL: {args.digest} has no digest of {name}")
+            failures += 1
+        elif built[name] != released[name]:
+            print(f"FAIL: {path} differs from the released {name} ({built[name][:12]} against {released[name][:12]})")
+            failures += 1
+        else:
+            print(f"pass: {path} equals the released {name} ({built[name][:12]})")
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":
