@@ -357,6 +357,7 @@ PICTURE    := doc/images/cfu_floorplan$(GRADE_SUFFIX).png
 PYTHON_KIT ?= $(or $(PYTHON_EXE),python3)
 
 picture: $(LAYOUT_DIR)/10_final.odb scripts/floorplan_picture.py
+	mkdir -p $(dir $(PICTURE))
 	$(PYTHON_KIT) scripts/floorplan_picture.py --def $(LAYOUT_DIR)/10_final.def --lef $(GDS_LEFS) \
 	    --png $(PICTURE) > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/picture.log; exit 1)
 
