@@ -10,7 +10,8 @@ writing it, each working concrete cases through the plan. Every finding below
 was shown with a failing case. The table gives the case, its severity, the fix
 that the design now carries and the test or run that covers it. R1 to R12 come
 from the first review, S1 to S5 from a second reading of the plan, and G1 to
-G7 from the review of the changed power grid (plan, section 8).
+G7 from the review of the changed power grid (plan, section 8). The
+1.25 GHz grade has its own review in section 2.
 
 ===== ======== ============================================ ============================================ ==========================================
 Item  Severity Failing case                                 Fix                                          Covered by
@@ -97,4 +98,63 @@ G6    low      The M7 blockage left out the wider spacing   Figures corrected to
 G7    low      About 13% of the M7 pins at the north and    None: the straps end at the core edge and    Detailed routing of run 009, with no
                south edges face an M7 strap, twice as       the router jogs those pins on M6.            violation.
                many as with the old pitch.
+===== ======== ============================================ ============================================ ==========================================
+
+2 The 1.25 GHz grade
+================================================================================
+
+The grade (plan, section 13) and the make, CI and check changes that carry
+it were reviewed in the same way, by a pass that had no part in them, with
+the requirements, the plan and the repository as of run 014. Each finding
+below was shown with a failing case. V1 to V6 answer the five questions put
+to the review: the floorplan check against a larger netlist, the place of
+the IR margin, CI time with a second configuration, the decoder loop as the
+tightest class, and shared changes that could move the released grade.
+
+===== ======== ============================================ ============================================ ==========================================
+Item  Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ ==========================================
+V1    medium   Once the outline was frozen, the floorplan   The check bounds the utilization in the      ``check-floorplan`` in CI for both
+               check only printed the utilization: a copy   frozen outline at 57%, which leaves run      grades; a copy at 60.67% fails, one at
+               of the grade's floorplan with every fifth    009's growth to routing below the            55.48% passes (run 015).
+               cell doubled (55.48%), or at 95%, passed.    placement density of 62% (plan, section
+               The old 0.5% window would have failed a      13.1).
+               netlist that fits (53.7% at QUEUE_DEPTH 8).
+V2    medium   With the repack column relieved, the worst   The column's grid was changed (M5 at 1.35    Sign-off IR of run 015: 15.4 and 15.3 mV
+               drop moves to the row ends beside the        um, M7 at 5.4 um), and the row-end drop is   at the column, 20.1 mV VDD and 19.6 mV
+               write-buffer halos, which the grade's        traced in the plan, section 8.3. Row-end     VSS at the row ends; the plan, sections
+               change does not touch; 34 uA more on a       straps were tried and not adopted (router    8.3 and 13.4.
+               4.86 um rail stub would use the margin.      markers, run 014). A placement blockage
+                                                            over the stubs was not tried, so the
+                                                            margin there stays at 0.9 mV.
+V3    medium   ``make ci`` took 1,798 s with the grade's    The bench checks run beside synthesis and    ``make ci`` step times, run 015.
+               steps in series (early runs 750 s and 521    placement, and the two grades' early runs
+               s), at the 30-minute aim and over the        side by side.
+               requirements' 20 minutes.
+V4    medium   CI checked the grade's lock, design,         The grade's branch of CI also places the     ``make ci`` (``ci-grade``), run 015.
+               netlist and early run only, so a grade-only  grade and runs its placed-design,
+               grid setting that cut a repack macro off     floorplan and equivalence checks.
+               VDD (the first form of candidate c in run
+               014) would have landed.
+V5    low      The decoder loop leaves 610 ps at 800 ps     Plan, section 13, corrected: the late clock  ``make path-classes GRADE=1250``; the
+               and no stage can be added, as the plan       is limited by the paths the loop registers   bench's latency run.
+               says; but the plan limited a late clock on   launch and would be a planned offset, and
+               the loop registers by the D2D port window,   the budgets are 85 to 89 ps short.
+               which binds the launch clock, and gave 89
+               ps where the budget shrinks 85 ps.
+V6    medium   ``check-released-def`` ran only in the       The release's netlist and placed DEF are     ``check-released-place`` in CI,
+               1.125 GHz grade's ``make signoff``: a grade  digested too, and CI checks both on every    ``check-released-def`` in ``make
+               setting put in ``settings.tcl`` by mistake   landing.                                     signoff``.
+               would change the released layout and pass
+               CI unseen.
+V7    medium   The grade's offset tables in the plan were   ``make schedule GRADE=1250`` wrote them      ``check-schedule`` of the grade.
+               empty and its layout run undefined, so       from run 015.
+               ``check-schedule`` failed for the grade.
+V8    low      M5 at 1.35 um over the repack macros gains   Kept: it takes the column itself from about  Sign-off IR of run 015.
+               nothing at the grade's worst point (the row  17.4 to about 15.3 mV, which is what the
+               ends) and takes 49 more M5 tracks there.     column's fourfold current density needs,
+                                                            and the layout routed without a violation.
+V9    low      A stage run by hand with ``GRADE=1250`` but  None in the flow: make sets both. The plan   .
+               no ``CFU_DESIGN`` builds the grade's grid    names CFU_DESIGN as the one source of the
+               and times it at 889 ps, silently.            period.
 ===== ======== ============================================ ============================================ ==========================================

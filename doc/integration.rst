@@ -283,3 +283,66 @@ a bad input by ``make check-bad-inputs``: a model arc 12 ps off, an arc
 missing from the model, and an SDC that sources a file. The pin comparison
 of the abstract was seen to fail once on an abstract with one pin taken out.
 The GDS is not read back by ``make views``.
+
+7 The 1.25 GHz grade
+================================================================================
+
+7.1 What changes for the neighbours
+--------------------------------------------------------------------------------
+
+The 1.25 GHz grade is the same block in the same slot: outline, pins and
+pin order, supply pins and bump requirements (section 1.1), port names,
+modes, resets, credit rules and test mode are those of the 1.125 GHz grade.
+clk_core runs at 800 ps, and the port budgets stay in absolute time (D2D
+400 ps, channels 320 ps, register port 10 ns, counted from the mean clock
+arrival at the port registers). The grade's netlist and layout differ, so
+a top takes the grade's own views. ``make views GRADE=1250`` builds them
+under ``build/1250/``, and they are read back as section 6 describes.
+
+7.2 Clock arrival
+--------------------------------------------------------------------------------
+
+The neighbours balance their clocks to the insertion at the grade's port
+registers in the next table (routed layout of run 015). The SRAM clock
+offsets are those of the 1.125 GHz grade (plan, section 13.5).
+
+=============================== ================ ================ ===========
+Registers                       SS ps            FF ps            Count
+=============================== ================ ================ ===========
+D2D port registers, mean        313.7            216.4            523
+D2D port registers, range       293.1 to 318.2   199.5 to 220.7   .
+channel port registers, mean    310.2            211.1            7,188
+channel port registers, range   288.0 to 347.2   192.9 to 237.5   .
+unoffset flip-flops, latest     347.2            237.5            15,995
+=============================== ================ ================ ===========
+
+The latest channel port registers (read port 2, entry 1) lie 37 ps after
+the channels' mean at SS, against the 40 ps (5% of the period) that
+sign-off allows, and they set the latest insertion, 2.8 ps inside the
+350 ps limit.
+
+7.3 Timing model against flat timing
+--------------------------------------------------------------------------------
+
+The grade's models were compared with flat timing as in section 6.2, on the
+routed layout of run 015, over the same 1,966 inputs and 2,451 outputs. The
+largest differences, model minus flat, are given in the next table, in ps.
+
+====== ========== ======== ======== ================== ==================
+Corner Drivers    Setup    Hold     Clock to output,   Clock to output,
+                                    late               early
+====== ========== ======== ======== ================== ==================
+SS     bare       -0.01    +0.01    +0.45              -0.47
+SS     driven     +8.89    -8.97    +0.53              -0.47
+TT     bare       +0.01    0.00     +0.51              -0.38
+TT     driven     +9.45    -9.26    +0.47              -0.44
+FF     bare       -0.01    0.00     +0.40              -0.33
+FF     driven     +8.06    -7.63    +0.38              -0.39
+====== ========== ======== ======== ================== ==================
+
+The driven differences lie at the channel read-data and tag inputs whose
+port wires the model lumps, the largest at ``ch0_rd_tag[6]``, so a top that
+times those ports from the model should keep 10 ps of hold margin there,
+as for the 1.125 GHz grade. The hand-off netlist, SPEF and SDC give the
+layout's own worst slack at SS and FF (func setup 44.8 and 196.8 ps, hold
+29.4 and 8.6 ps; shift hold 7.9 ps at FF).

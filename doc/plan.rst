@@ -1286,17 +1286,18 @@ less than about 85 ps of slack at 889 ps.
 
 The routed layout of release 1.0, timed at 800 ps, fails in three path
 classes (run 013). The classes and their worst setup slack at SS, on that
-layout and on the grade's own, are given in the next table, in ps.
+layout and on the grade's final layout (run 015), are given in the next
+table, in ps, with the flow's extraction.
 
 ====================================== ========== ============ =====================================
 Class                                  1.0 layout Grade layout Change for the grade
                                        at 800 ps
 ====================================== ========== ============ =====================================
-decoder loop: rx beat registers into   -43.7      +56.2        synthesis at 800 ps
+decoder loop: rx beat registers into   -43.7      +44.8        synthesis at 800 ps
 ``line_taken``, ``line_flags``,
 ``cmd_free``, ``claim_pending`` and
 ``req_short``
-input port ``chN_wr_ready`` into the   -34.0      +51.2        synthesis at 800 ps
+input port ``chN_wr_ready`` into the   -34.0      +49.8        synthesis at 800 ps
 write port
 output port ``d2d_tx_data``            -1.4       above +60    synthesis at 800 ps
 ====================================== ========== ============ =====================================
@@ -1333,28 +1334,38 @@ and M7 straps at 5.4 um replace the core's 10.8 um straps over the macros.
 The rest of the grid is that of section 8.1. The candidates were judged on
 the routed layout of run 013, with the grid rebuilt by the stage's commands
 and the sign-off IR analysis solved again with the same instance powers
-and feed points (run 014). Their drops and the signal tracks that they take
-over the column are given in the next table.
+and feed points (run 014). Their drops at the repack macros, the worst
+drops elsewhere and the signal tracks that they take over the column are
+given in the next table.
 
-============================== ========= ========= ============= ============
-Grid over the repack column    VDD mV    VSS mV    M7 tracks of  M5 tracks of
-                                                   262           349
-============================== ========= ========= ============= ============
-release 1.0                    20.2      19.1      34            102
-M7 at 2.7 um                   18.0      18.1      141           102
-M7 at 5.4 um                   18.0      18.1      82            102
-M5 at 1.35 um                  18.2      18.1      34            151
-M7 at 5.4 um and M5 at 1.35 um see 14.4  see 14.4  82            151
-============================== ========= ========= ============= ============
+============================== ========= ========= ========= ========= ======= =======
+Grid over the repack column    Column    Column    Worst     Worst     M7 of   M5 of
+                               VDD mV    VSS mV    VDD mV    VSS mV    262     349
+============================== ========= ========= ========= ========= ======= =======
+release 1.0                    20.2      19.1      20.2      19.1      34      102
+M7 at 2.7 um                   14.3      15.3      18.0      18.1      141     102
+M7 at 5.4 um                   17.4      16.8      18.0      18.1      82      102
+M5 at 1.35 um                  18.2      17.4      18.2      18.1      34      151
+============================== ========= ========= ========= ========= ======= =======
 
-With the column relieved, the worst drop moves to the row ends beside the
-write-buffer halos (section 8.3), at 18.0 mV on VDD west of write buffer 6
-and 18.1 mV on VSS west of write buffer 2. M5 straps at those row ends
-take them to about 10 mV in the same analysis, but the router marked every
-M3 pad of their via stacks as a RECTONLY fault (6,800 markers), and they
-were not adopted. The M7 straps at 2.7 um would gain nothing more while the
-row ends set the worst drop, and take 59 more of the column's M7 tracks,
-which carry the return lanes over the macros.
+M7 at 5.4 um and M5 at 1.35 um were adopted together. M7 at 2.7 um gains
+more at the column but takes 59 more of its M7 tracks, which carry the
+return lanes over the macros. On the grade's final layout (run 015) the
+sign-off analysis gives 15.4 mV on VDD and 15.3 mV on VSS at the repack
+macros, 4.7 and 3.7 mV less than on the first layout.
+
+The worst drop of the grade now lies at the row ends beside the
+write-buffer halos, where rails run up to 4.86 um past the last M5 strap
+(section 8.3): 20.1 mV (2.87%) on VDD at the top rows west of write
+buffer 0, beside that macro's clock buffer, and 19.6 mV (2.80%) on VSS at
+the top rows west of write buffer 2. These spots depend on which cells the
+placer puts on the rail stubs: on the first layout they read 18.0 and
+18.1 mV. M5 straps at those row ends take them to about 10 mV in the same
+analysis, but the router marked every M3 pad of their via stacks as a
+RECTONLY fault (6,800 markers, run 014), and they were not adopted. A
+placement blockage over the rail stubs beside the write-buffer halos was
+not tried. The grade therefore meets the 21 mV limit with 0.9 mV to spare
+on VDD and 1.4 mV on VSS.
 
 13.5 Offset schedule
 --------------------------------------------------------------------------------

@@ -5,8 +5,9 @@ Run 012: release 1.0
 1 Run
 ================================================================================
 
-Release 1.0 is commit 220c99e, tagged ``v1.0``. A clean clone of commit
-c4c037f rebuilt the design from the RTL with ``make final gds views`` (its
+Release 1.0 is commit 220c99e, since releases are named by commit. A clean
+clone of commit c4c037f rebuilt the design from the RTL with ``make final
+gds views`` (its
 final DEF equals that of run 009 apart from the header), and was brought to
 the release commit, whose later changes touch no stage input. There the
 release run was made as one command::

@@ -13,6 +13,13 @@ extraction::
 
     make path-classes GRADE=1250 LAYOUT_DIR=<release 1.0 layout> CLASS_SLACK_PS=0
 
+The report reads::
+
+    decoder loop              75  -43.7  u_inbound.u_rx.beat_data[189]$_DFF_P_/QN -> u_inbound.u_flit_decoder.line_taken[8]$_DFF_P_/D
+    input port ch*_wr_ready   10  -34.0  ch0_wr_ready -> u_inbound.g_channel[0].u_wr_port.next_last$_DFFE_PP_/D
+    output port d2d_tx_data    1   -1.4  u_outbound.u_flit_packer.g_buffer[0].entry_q[233]$_DFF_P_/QN -> d2d_tx_data[233]
+    86 endpoints in 3 classes
+
 The failing setup endpoints fall into the three path classes of the next
 table, with slack in ps.
 

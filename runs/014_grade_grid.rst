@@ -62,8 +62,9 @@ beside the core's.
 3 Layouts
 ================================================================================
 
-Candidate b, d and e was laid out first (commit of the grade file with
-``repack_m7_pitch 5.4``, ``repack_m5_pitch 1.35`` and the row-end step).
+Candidate b, d and e was laid out first, from the working tree of commit
+92e69ff with ``repack_m7_pitch 5.4``, ``repack_m5_pitch 1.35`` and the
+row-end step, which was not committed.
 Detailed routing ended with 6,800 RECTONLY markers on M3, two at each via
 stack of the 40 row-end straps, for example::
 
@@ -77,16 +78,27 @@ gave the same 6,800 markers, and the cause was not found. The row-end
 straps were therefore dropped, and the grade keeps b and d. That layout
 routed with no violation in the same time.
 
-The stage figures of the layout with b and d are given in the next table,
-in ps at SS unless stated.
+The stage figures of the layout with b and d (commit 5e6fa7c, the grade's
+final layout, whose sign-off is run 015) are given in the next table, in ps
+at SS unless stated.
 
 ================================ =========== =========== =========== ===========
 Figure                           Placement   Tree        Routed      After ECO
 ================================ =========== =========== =========== ===========
-Setup WNS, func                  .           +11.7       +44.8       .
-Hold WNS, worst mode and corner  .           +10.0 (FF)  +2.2 (FF)   .
-Router violations                .           .           0           .
+Setup WNS, func                  -22.2       +11.7       +44.8       +44.8
+Hold WNS, worst mode and corner  .           +10.0 (FF)  +2.2 (FF)   +7.8 (FF)
+Cells                            68,747      73,836      76,390      77,867
+Standard-cell area, um2          10,990      11,565      11,831      11,946
+Hold buffers, share of area      0.00%       2.86%       4.69%       5.61%
+SLVT cells, share of cells       10.92%      11.15%      10.97%      10.76%
+Router violations                .           .           0           0
 ================================ =========== =========== =========== ===========
+
+The same commit, cloned afresh and built with ``make final gds GRADE=1250``,
+gave a final DEF equal to this one apart from the header. The 1.125 GHz
+grade rebuilt with the new grid script gave a netlist, placed DEF and final
+DEF equal to those of release 1.0 (``runs/release_1.0.sha256``), since its
+settings leave the repack grid as it was.
 
 4 Not checked here
 ================================================================================

@@ -39,6 +39,22 @@ Run   Record                            Stage       WNS ps  TNS ps  Hold   Overf
 010   ``010_timing_audits.rst``         sign-off    .       .       .      .        .     .
 011   ``011_whole_signoff.rst``         sign-off    +56.7   0       +6.9   .        0     11,983
 012   ``012_release.rst``               sign-off    +56.7   0       +6.9   .        0     11,983
+013   ``013_grade_baseline.rst``        1.0 at 800  -43.7   .       .      .        .     11,983
+013   ``013_grade_baseline.rst``        placement   -15.3   -71     .      .        .     10,987
+013   ``013_grade_baseline.rst``        routed      +49.4   0       +2.3   0        0     11,872
+013   ``013_grade_baseline.rst``        ECO         +49.4   0       +10.3  0        0     11,966
+013   ``013_grade_baseline.rst``        sign-off    +53.6   .       +9.9   .        .     .
+014   ``014_grade_grid.rst``            routed      .       .       .      .        6,800 .
+014   ``014_grade_grid.rst``            placement   -22.2   .       .      .        .     10,990
+014   ``014_grade_grid.rst``            routed      +44.8   0       +2.2   0        0     11,831
+014   ``014_grade_grid.rst``            ECO         +44.8   0       +7.8   0        0     11,946
+015   ``015_grade_signoff.rst``         sign-off    R15S    0       R15H   .        R15D  11,946
+016   ``016_grade_1125_signoff.rst``     sign-off    +56.7   0       +6.9   .        0     11,983
+017   ``017_release_1_1.rst``           sign-off    R17S    0       R17H   .        R17D  11,946
 ===== ================================= =========== ======= ======= ====== ======== ===== ========
+
+Runs 001 to 012 and 016 are the 1.125 GHz grade; runs 013 to 015 and 017
+the 1.25 GHz grade, whose first row times the routed layout of release 1.0
+at 800 ps.
 
 A dot marks a figure that the stage does not give.

@@ -19,3 +19,23 @@ cfu,setup_slack_ns,0.056691
 cfu,synth_cells,52376
 cfu,timed_endpoints,76692
 cfu,wire_length_um,1.23967e+06
+cfu_1250,bench_cmd_latency_max,5
+cfu_1250,bench_cycles,5991
+cfu_1250,bench_read_latency_max,6
+cfu_1250,bench_read_lines_per_8_cycles,3
+cfu_1250,bench_rx_cycles_per_flit,8
+cfu_1250,bench_tx_cycles_per_flit,8
+cfu_1250,bench_write_lines_per_8_cycles,3
+cfu_1250,cell_area_um2,11945.8
+cfu_1250,core_area_um2,56753.3
+cfu_1250,die_area_um2,58039.5
+cfu_1250,excepted_endpoints,122
+cfu_1250,exceptions,12
+cfu_1250,hold_slack_ns,0.005215
+cfu_1250,max_delays_ns,0.8
+cfu_1250,period_ns,0.8
+cfu_1250,power_mw,185.097
+cfu_1250,setup_slack_ns,0.049849
+cfu_1250,synth_cells,52790
+cfu_1250,timed_endpoints,76692
+cfu_1250,wire_length_um,1.26411e+06
