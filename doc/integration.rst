@@ -316,10 +316,10 @@ channel port registers, range   288.0 to 347.2   192.9 to 237.5   .
 unoffset flip-flops, latest     347.2            237.5            15,995
 =============================== ================ ================ ===========
 
-The latest channel port registers (read port 2, entry 1) lie 37 ps after
-the channels' mean at SS, against the 40 ps (5% of the period) that
-sign-off allows, and they set the latest insertion, 2.8 ps inside the
-350 ps limit.
+The latest channel port registers (read port 2, entry 1) lie 36.5 ps
+after the mean of all port registers at SS by sign-off's measure, against
+the 40 ps (5% of the period) that it allows, and they set the latest
+insertion, 2.8 ps inside the 350 ps limit.
 
 7.3 Timing model against flat timing
 --------------------------------------------------------------------------------
@@ -346,3 +346,14 @@ times those ports from the model should keep 10 ps of hold margin there,
 as for the 1.125 GHz grade. The hand-off netlist, SPEF and SDC give the
 layout's own worst slack at SS and FF (func setup 44.8 and 196.8 ps, hold
 29.4 and 8.6 ps; shift hold 7.9 ps at FF).
+
+7.4 Power and drop
+--------------------------------------------------------------------------------
+
+The grade draws 185.1 mW at the workload (run 015), against 167.1 mW for
+the 1.125 GHz grade, with the macros at 5.6 mW for a write buffer and
+3.4 mW for a repack macro. The bump map and alignment of section 1.1 are
+unchanged. The static drop inside the block is 20.1 mV on VDD (2.87%) and
+19.6 mV on VSS (2.80%), so the block takes 2.87% of its 3% share of the
+drop budget, at the top rows beside write buffers 0 and 2. Over the repack
+column, whose grid the grade makes denser, it is 15.4 mV and 15.3 mV.

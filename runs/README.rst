@@ -48,7 +48,7 @@ Run   Record                            Stage       WNS ps  TNS ps  Hold   Overf
 014   ``014_grade_grid.rst``            placement   -22.2   .       .      .        .     10,990
 014   ``014_grade_grid.rst``            routed      +44.8   0       +2.2   0        0     11,831
 014   ``014_grade_grid.rst``            ECO         +44.8   0       +7.8   0        0     11,946
-015   ``015_grade_signoff.rst``         sign-off    R15S    0       R15H   .        R15D  11,946
+015   ``015_grade_signoff.rst``         sign-off    +49.8   0       +5.2   .        0     11,946
 016   ``016_grade_1125_signoff.rst``     sign-off    +56.7   0       +6.9   .        0     11,983
 017   ``017_release_1_1.rst``           sign-off    R17S    0       R17H   .        R17D  11,946
 ===== ================================= =========== ======= ======= ====== ======== ===== ========
