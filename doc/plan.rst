@@ -1363,8 +1363,9 @@ placer puts on the rail stubs: on the first layout they read 18.0 and
 18.1 mV. M5 straps at those row ends take them to about 10 mV in the same
 analysis, but the router marked every M3 pad of their via stacks as a
 RECTONLY fault (6,800 markers, run 014), and they were not adopted. A
-placement blockage over the rail stubs beside the write-buffer halos was
-not tried. The grade therefore meets the 21 mV limit with 0.9 mV to spare
+hard placement blockage over the rail stubs stopped placement, since the
+row-end cap cells lie under it, and one that leaves them out was not
+tried. The grade therefore meets the 21 mV limit with 0.9 mV to spare
 on VDD and 1.4 mV on VSS.
 
 13.5 Offset schedule

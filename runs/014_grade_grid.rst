@@ -100,6 +100,13 @@ grade rebuilt with the new grid script gave a netlist, placed DEF and final
 DEF equal to those of release 1.0 (``runs/release_1.0.sha256``), since its
 settings leave the repack grid as it was.
 
+After run 015 showed the row ends as the grade's worst drop, a hard
+placement blockage of 5.4 x 5.4 um beside each write-buffer halo at the die
+edge was tried in a scratch copy of the floorplan stage. Placement stopped
+on its check, because the fixed row-end cap cells lie under the blockages
+(320 cells), so the trial gave no layout. A blockage that leaves the caps
+out was not tried.
+
 4 Not checked here
 ================================================================================
 
