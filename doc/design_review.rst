@@ -124,14 +124,15 @@ V2    medium   With the repack column relieved, the worst   The column's grid wa
                drop moves to the row ends beside the        um, M7 at 5.4 um), and the row-end drop is   at the column, 20.1 mV VDD and 19.6 mV
                write-buffer halos, which the grade's        traced in the plan, section 8.3. Row-end     VSS at the row ends; the plan, sections
                change does not touch; 34 uA more on a       straps were tried and not adopted (router    8.3 and 13.4.
-               4.86 um rail stub would use the margin.      markers, run 014). A placement blockage
-                                                            over the stubs was not tried, so the
-                                                            margin there stays at 0.9 mV.
-V3    medium   ``make ci`` took 1,798 s with the grade's    The bench checks run beside synthesis and    ``make ci`` step times, run 015.
+               4.86 um rail stub would use the margin.      markers, run 014), and a hard placement
+                                                            blockage over the stubs stopped placement
+                                                            on the row-end caps, so the margin there
+                                                            stays at 0.9 mV.
+V3    medium   ``make ci`` took 1,798 s with the grade's    The bench checks run beside synthesis and    ``make ci`` step times, run 017.
                steps in series (early runs 750 s and 521    placement, and the two grades' early runs
                s), at the 30-minute aim and over the        side by side.
                requirements' 20 minutes.
-V4    medium   CI checked the grade's lock, design,         The grade's branch of CI also places the     ``make ci`` (``ci-grade``), run 015.
+V4    medium   CI checked the grade's lock, design,         The grade's branch of CI also places the     ``make ci`` (``ci-grade``), run 017.
                netlist and early run only, so a grade-only  grade and runs its placed-design,
                grid setting that cut a repack macro off     floorplan and equivalence checks.
                VDD (the first form of candidate c in run
