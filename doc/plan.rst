@@ -1241,8 +1241,8 @@ and adds ``+period_ns=0.8`` to every bench run. The constraints read the
 clk_core period from the grade's design file, so both grades share one SDC.
 Settings that only the grade needs are in ``flow/grade_1250.tcl``, and its
 builds go to ``build/1250/``. The 1.125 GHz grade's database stays as
-released, and its ``make signoff`` holds its final DEF to that of release
-1.0.
+released: CI holds its netlist and placed DEF, and its ``make signoff`` its
+final DEF, to those of release 1.0 by their digests.
 
 13.2 Budget at 800 ps
 --------------------------------------------------------------------------------
@@ -1311,12 +1311,14 @@ their mean, so their own clock cannot be moved early. A late clock on the
 loop registers is limited by the paths that they launch, which had as
 little as -2.5 ps at 800 ps on the release 1.0 layout (``line_taken`` to
 ``line_count``), and it would be a planned offset in the grade's schedule.
-It was kept in reserve and was not needed. At 889 ps synthesis traded about 240 ps of estimated spare
-time for area. Built for 800 ps from the same RTL and script, with
-0.1% more area, its netlist closes every class after the tree and repair
-with the placement, tree and closing settings of the 1.125 GHz grade.
+It was kept in reserve and was not needed. At 889 ps synthesis traded
+about 240 ps of estimated spare time for area. Built for 800 ps from the
+same RTL and script, with 0.1% more area, its netlist closes every class
+after the tree and repair with the placement, tree and closing settings of
+the 1.125 GHz grade.
 Hold at FF, the hold-buffer share and the SLVT share at each stage are
-given in the run records (5.79% and 10.60% on the first layout, run 013).
+given in the run records (5.79% and 10.60% on the first layout, run 013,
+and 5.61% and 10.76% on the final one, run 014).
 
 13.4 Power grid and static drop
 --------------------------------------------------------------------------------

@@ -74,6 +74,9 @@ check-schedule              pass               plan tables equal the schedule
 check-power-sources         pass               feed points equal the layout's
 =========================== ================== ===================================
 
+The floorplan check's bound on the utilization in the frozen outline was
+seen to fail on a copy of the grade's floorplan with every second cell
+doubled (60.67%) and to pass on one with every fifth doubled (55.48%).
 The views were read back as for the 1.125 GHz grade (integration notes,
 section 7.3): every bare port arc within 0.5 ps of flat timing, and driven
 arcs within 9.5 ps.
