@@ -123,7 +123,8 @@ ci-early:
 	$(MAKE) --no-print-directory -j 2 early ci-grades
 
 # The faster grades' configurations: lock and design, then the early run on
-# the grade's synthesized netlist, which needs no layout
+# the grade's synthesized netlist, which needs no layout, and placement with
+# its checks, the release digests among them
 ci-grades:
 	@for grade in $(filter-out 1125,$(GRADES)); do \
 	    $(MAKE) --no-print-directory GRADE=$$grade ci-grade || exit 1; \
@@ -133,7 +134,7 @@ ci-grade:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI_OUT)
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory early EARLY_INPUT=$(SYNTH_NET)
-	$(MAKE) --no-print-directory place check-place check-floorplan equiv-place
+	$(MAKE) --no-print-directory place check-released-place check-place check-floorplan equiv-place
 
 # The faster grades' design files, written from design.json
 design-files:
@@ -582,10 +583,13 @@ EARLY_OUT   ?= build/signoff/$(SIGNOFF_NAME).early
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j $(EARLY_JOBS) --out $(EARLY_OUT)
 
-# The 1.125 GHz grade's netlist, placed DEF and final DEF equal those of
-# release 1.0 (a DEF apart from its header), so that its recorded figures
-# still hold. CI checks the first two, make signoff the last.
-RELEASED_DIGESTS := runs/release_1.0.sha256
+# Each grade's netlist, placed DEF and final DEF equal those of its release
+# (a DEF apart from its header), so that its recorded figures still hold:
+# release 1.0 for the 1.125 GHz grade, release 1.1 for the 1.25 GHz grade.
+# CI checks the first two, make signoff the last.
+RELEASED_DIGESTS_1125 := runs/release_1.0.sha256
+RELEASED_DIGESTS_1250 := runs/release_1.1.sha256
+RELEASED_DIGESTS      := $(RELEASED_DIGESTS_$(GRADE))
 
 check-released-place: $(SYNTH_NET) $(LAYOUT_DIR)/4_place.odb scripts/def_digest.py
 	python3 scripts/def_digest.py check --digest $(RELEASED_DIGESTS) \
@@ -597,7 +601,7 @@ check-released-def: $(LAYOUT_DIR)/10_final.odb scripts/def_digest.py
 .PHONY: check-released-place check-released-def
 
 OWN_CHECKS := check-place check-floorplan xcheck scan-sim $(CLOCK_CHECKS) $(CELL_CHECKS) check-schedule \
-    check-power-sources $(if $(filter 1125,$(GRADE)),check-released-def)
+    check-power-sources check-released-def
 
 # The whole chain to GDS, the sign-off command and the own checks, which all
 # run even where one fails

@@ -110,6 +110,8 @@ below was shown with a failing case. V1 to V6 answer the five questions put
 to the review: the floorplan check against a larger netlist, the place of
 the IR margin, CI time with a second configuration, the decoder loop as the
 tightest class, and shared changes that could move the released grade.
+V10 was found after release 1.1, by reasoning on the release digests, and
+had no separate review pass.
 
 ===== ======== ============================================ ============================================ ==========================================
 Item  Severity Failing case                                 Fix                                          Covered by
@@ -158,4 +160,9 @@ V8    low      M5 at 1.35 um over the repack macros gains   Kept: it takes the c
 V9    low      A stage run by hand with ``GRADE=1250`` but  None in the flow: make sets both. The plan   .
                no ``CFU_DESIGN`` builds the grade's grid    names CFU_DESIGN as the one source of the
                and times it at 889 ps, silently.            period.
+V10   medium   Only release 1.0 was digested: once release  ``runs/release_1.1.sha256`` holds the        ``check-released-place`` in CI's
+               1.1 was out, a shared change that moved the  digests of the grade's release build (run    ``ci-grade``, ``check-released-def`` in
+               1.25 GHz grade's netlist or layout would     017), and both grades run both digest        ``make signoff GRADE=1250``.
+               have landed unseen, and its recorded         checks.
+               figures would no longer hold.
 ===== ======== ============================================ ============================================ ==========================================

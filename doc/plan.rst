@@ -1240,9 +1240,10 @@ is written from ``design.json`` at 0.800 ns by ``scripts/grade_design.py``,
 and adds ``+period_ns=0.8`` to every bench run. The constraints read the
 clk_core period from the grade's design file, so both grades share one SDC.
 Settings that only the grade needs are in ``flow/grade_1250.tcl``, and its
-builds go to ``build/1250/``. The 1.125 GHz grade's database stays as
-released: CI holds its netlist and placed DEF, and its ``make signoff`` its
-final DEF, to those of release 1.0 by their digests.
+builds go to ``build/1250/``. Each grade's database stays as released: CI
+holds its netlist and placed DEF, and its ``make signoff`` its final DEF,
+to those of its release by their digests (``runs/release_1.0.sha256`` for
+the 1.125 GHz grade, ``runs/release_1.1.sha256`` for the 1.25 GHz grade).
 
 13.2 Budget at 800 ps
 --------------------------------------------------------------------------------
