@@ -50,11 +50,13 @@ Run   Record                            Stage       WNS ps  TNS ps  Hold   Overf
 014   ``014_grade_grid.rst``            ECO         +44.8   0       +7.8   0        0     11,946
 015   ``015_grade_signoff.rst``         sign-off    +49.8   0       +5.2   .        0     11,946
 016   ``016_grade_1125_signoff.rst``     sign-off    +56.7   0       +6.9   .        0     11,983
-017   ``017_release_1_1.rst``           sign-off    R17S    0       R17H   .        R17D  11,946
+017   ``017_release_1_1.rst``           sign-off    +49.8   0       +5.2   .        0     11,946
+017   ``017_release_1_1.rst``           sign-off    +56.7   0       +6.9   .        0     11,983
 ===== ================================= =========== ======= ======= ====== ======== ===== ========
 
-Runs 001 to 012 and 016 are the 1.125 GHz grade; runs 013 to 015 and 017
-the 1.25 GHz grade, whose first row times the routed layout of release 1.0
-at 800 ps.
+Runs 001 to 012 and 016 are the 1.125 GHz grade, and runs 013 to 015 the
+1.25 GHz grade, whose first row times the routed layout of release 1.0 at
+800 ps. Run 017 holds the release runs of both grades: its first row is the
+1.25 GHz grade and its second the 1.125 GHz grade.
 
 A dot marks a figure that the stage does not give.
