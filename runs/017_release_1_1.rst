@@ -67,6 +67,7 @@ check fail on a changed DEF.
 The sign-off run of the 1.25 GHz grade on the clone of commit a2d62b0 had
 not ended when this record was written; its build there gave the netlist,
 placed DEF and final DEF of the digests above.
+
 3 The 1.125 GHz grade
 ================================================================================
 
