@@ -97,21 +97,22 @@ equals release 1.0's (digest 0ee502fed7d1 of ``runs/release_1.0.sha256``).
 are given in the next table, in seconds. Every run shared the machine with
 sign-off runs or layouts, so the times are upper bounds.
 
-=========================== ========== ========== ========== ========== ==========
-Step                        92e69ff    79913cc    33b376e    eac03f0    a2d62b0
-=========================== ========== ========== ========== ========== ==========
-bench checks of sign-off    362        beside     beside     beside     beside
-synthesis to equivalence    162        271        287        242        214
-early runs, both grades     1,271      733        959        532        680
-whole                       1,798      1,007      1,249      777        897
-=========================== ========== ========== ========== ========== ==========
+=========================== ========== ========== ========== ========== ========== ==========
+Step                        92e69ff    79913cc    33b376e    eac03f0    a2d62b0    56bc71c
+=========================== ========== ========== ========== ========== ========== ==========
+bench checks of sign-off    362        beside     beside     beside     beside     beside
+synthesis to equivalence    162        271        287        242        214        160
+early runs, both grades     1,271      733        959        532        680        404
+whole                       1,798      1,007      1,249      777        897        566
+=========================== ========== ========== ========== ========== ========== ==========
 
 At commit 92e69ff the steps ran in series. From commit 79913cc the bench
 checks run beside synthesis and placement, the two grades' early runs side
 by side, and the 1.25 GHz grade's branch also places the grade and runs
 its placed-design, floorplan and equivalence checks. Every run passed.
 At commit a2d62b0 the grade's branch also checked its netlist and placed
-DEF against the digests of release 1.1, and both were equal.
+DEF against the digests of release 1.1, and both were equal; so it did
+again at commit 56bc71c, the first commit with this record's results.
 
 The early run of the 1.25 GHz grade on its synthesized netlist still
 leaves the ``scan_out`` bound unmatched with sign-off command 1.6d (one of
