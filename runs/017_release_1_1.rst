@@ -64,9 +64,20 @@ digests, and ``make signoff GRADE=1250`` its final DEF; on this clone both
 checks passed, and ``make check-bad-inputs GRADE=1250`` saw the final-DEF
 check fail on a changed DEF.
 
-The sign-off run of the 1.25 GHz grade on the clone of commit a2d62b0 had
-not ended when this record was written; its build there gave the netlist,
-placed DEF and final DEF of the digests above.
+On the clone of commit a2d62b0, ``make final gds views GRADE=1250`` took
+15 minutes and gave the netlist, placed DEF and final DEF of the digests
+above. ``make signoff GRADE=1250 RELEASE=1 SIGNOFF_JOBS=8``, started there
+after the 1.125 GHz grade's sign-off run had ended, wrote the views again,
+ran the sign-off command (58 minutes) and the own checks, and took 61
+minutes in all. It ended SIGNOFF PASS cfu_1250 with the release bars (29
+passed; record 22 of 22 items), all 13 steps passed (the sign-off run and
+12 own checks, among them the final DEF's digest), and every figure above
+was repeated: setup +49.8 ps, hold +5.2 ps, port registers within 36.5
+ps, IR drop 20.1 mV and 19.6 mV, 185.1 mW, 0 DRC violations, 77,867
+cells, insertion 347.2 ps, skew 59.3 and 44.6 ps, offsets within 8.8 ps,
+hold buffers 5.61%, SLVT 10.76%, 52.05% at the floorplan, no unknown
+sample and 20 chains without error. So both grades ended SIGNOFF PASS from
+the same commit.
 
 3 The 1.125 GHz grade
 ================================================================================

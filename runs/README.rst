@@ -52,11 +52,13 @@ Run   Record                            Stage       WNS ps  TNS ps  Hold   Overf
 016   ``016_grade_1125_signoff.rst``     sign-off    +56.7   0       +6.9   .        0     11,983
 017   ``017_release_1_1.rst``           sign-off    +49.8   0       +5.2   .        0     11,946
 017   ``017_release_1_1.rst``           sign-off    +56.7   0       +6.9   .        0     11,983
+017   ``017_release_1_1.rst``           sign-off    +49.8   0       +5.2   .        0     11,946
 ===== ================================= =========== ======= ======= ====== ======== ===== ========
 
 Runs 001 to 012 and 016 are the 1.125 GHz grade, and runs 013 to 015 the
 1.25 GHz grade, whose first row times the routed layout of release 1.0 at
 800 ps. Run 017 holds the release runs of both grades: its first row is the
-1.25 GHz grade and its second the 1.125 GHz grade.
+1.25 GHz grade at commit eac03f0, and its second and third are the 1.125
+GHz and the 1.25 GHz grade at commit a2d62b0.
 
 A dot marks a figure that the stage does not give.
