@@ -44,6 +44,35 @@ endif
 # Layout settings that only a grade needs, which flow/settings.tcl sources
 GRADE_SETTINGS := $(wildcard flow/grade_$(GRADE).tcl)
 
+# The grade's locked limits, which its ECOs keep
+LIMITS_FILE := signoff/$(SIGNOFF_NAME).limits.toml
+
+# ==============================================================================
+# ECOs
+# ==============================================================================
+
+# ECO=1 selects ECO 1 (channel enable) on the grade's released layout. Its RTL
+# is the frozen RTL with the ECO's patch applied to a copy in ECO_SOURCE, and
+# it has its own design file, sign-off configuration and build folder below
+# the grade's. The released layout is built first, with ECO unset, and the
+# ECO's stages start from its final database.
+ECO ?=
+ECO_SOURCE := build/eco1_src
+
+ifneq ($(ECO),)
+ifneq ($(ECO),1)
+$(error ECO=$(ECO) is not an ECO; the only one is 1)
+endif
+ECO_PATCH           := eco/eco1_channel_enable.patch
+RELEASED_BUILD      := $(GRADE_BUILD)
+RELEASED_LAYOUT_DIR := $(GRADE_BUILD)/pnr
+RELEASED_SYNTH_NET  := $(GRADE_BUILD)/synth/cfu_synth.v
+DESIGN_FILE         := $(basename $(DESIGN_FILE))_eco1.json
+SIGNOFF_NAME        := $(SIGNOFF_NAME)_eco1
+SIGNOFF_CONFIG      := signoff/$(SIGNOFF_NAME).toml
+GRADE_BUILD         := $(GRADE_BUILD)/eco1
+endif
+
 export GRADE
 export CFU_DESIGN := $(abspath $(DESIGN_FILE))
 
@@ -140,16 +169,20 @@ ci-grade:
 design-files:
 	$(foreach grade,$(filter-out 1125,$(GRADES)),python3 scripts/grade_design.py --base design.json \
 	    --period-ns $(GRADE_PERIOD_NS_$(grade)) --out design_$(grade).json &&) true
+	$(foreach grade,$(filter-out 1125,$(GRADES)),python3 scripts/grade_design.py --base design_eco1.json \
+	    --period-ns $(GRADE_PERIOD_NS_$(grade)) --out design_$(grade)_eco1.json &&) true
 
 check-design-files:
 	$(foreach grade,$(filter-out 1125,$(GRADES)),python3 scripts/grade_design.py --base design.json \
 	    --period-ns $(GRADE_PERIOD_NS_$(grade)) --out design_$(grade).json --check &&) true
+	$(foreach grade,$(filter-out 1125,$(GRADES)),python3 scripts/grade_design.py --base design_eco1.json \
+	    --period-ns $(GRADE_PERIOD_NS_$(grade)) --out design_$(grade)_eco1.json --check &&) true
 
 .PHONY: ci-flow ci-flow-steps ci-early ci-grades ci-grade design-files check-design-files
 
 SIGNOFF_CI_OUT ?= build/signoff/ci$(GRADE_SUFFIX)
 
-signoff-ci:
+signoff-ci: $(RTL_FILES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI_OUT)
 
 # ==============================================================================
@@ -160,7 +193,7 @@ synth: $(SYNTH_NET)
 
 SYNTH_INPUTS := $(SYNTH_DIR).inputs
 
-$(SYNTH_INPUTS): FORCE
+$(SYNTH_INPUTS): FORCE $(RTL_FILES)
 	@$(call refresh_stamp,$@,$(RTL_FILES) $(DESIGN_FILE) constraints/cfu_func.sdc tools/synth.tcl,$(QUEUE_DEPTH) $(SYNTH_FLAVOURS))
 
 $(SYNTH_NET): $(SYNTH_INPUTS)
@@ -172,6 +205,19 @@ $(SYNTH_NET): $(SYNTH_INPUTS)
 	    echo "FAIL: synthesis could not apply these constraint lines"; rm -f $@; exit 1; fi
 	$(call synth_summary,$(SYNTH_DIR)/synth.log)
 
+# The ECO's RTL: a copy of the frozen RTL with the ECO's patch applied
+ifneq ($(ECO),)
+$(RTL_FILES) &: $(ECO_PATCH) $(wildcard rtl/*.sv)
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r rtl $(ECO_SOURCE)/rtl
+	patch -s -p1 -d $(ECO_SOURCE) < $(ECO_PATCH)
+	touch $(RTL_FILES)
+endif
+
+eco-rtl: $(RTL_FILES)
+
+.PHONY: eco-rtl
+
 # ==============================================================================
 # Simulation
 # ==============================================================================
@@ -179,7 +225,7 @@ $(SYNTH_NET): $(SYNTH_INPUTS)
 BENCH_SEED ?= 1
 
 # The workload run, the first of the bench's runs
-bench:
+bench: $(RTL_FILES)
 	mkdir -p $(GRADE_BUILD)/bench
 	$(call sim_run,$(BENCH_TOP),$(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES),$(BENCH_WORKLOAD),$(BENCH_SEED),$(BENCH_TIME)) \
 	    > $(GRADE_BUILD)/bench/workload.log 2>&1 || (tail -20 $(GRADE_BUILD)/bench/workload.log; exit 1)
@@ -235,7 +281,43 @@ CLOSING_FILES      := flow/closing.tcl $(SDC_SHIFT) $(OFFSET_SCHEDULE)
 # The stages from clock tree synthesis on are wired once their scripts exist.
 STAGES        := 1_floorplan 2_scan_swap 3_pdn 4_place 5_cts_trial 6_groute
 LATER_STAGES  := 7_cts 8_route 9_eco 10_final
+FINAL_STAGE   := 10_final
+
+# An ECO's stages replace the released ones. The first reads the released
+# layout's final database and netlist, which a make call without ECO builds.
+ifneq ($(ECO),)
+11_eco1_netlist.script   := flow/eco1_netlist.tcl
+12_eco1_route.script     := flow/eco1_route.tcl
+13_eco1_final.script     := flow/eco1_finish.tcl
+
+12_eco1_route.reads      := 11_eco1_netlist
+13_eco1_final.reads      := 12_eco1_route
+
+ECO_FILES                := flow/eco1_common.tcl $(CLOSING_FILES)
+11_eco1_netlist.extra    := $(RELEASED_LAYOUT_DIR)/10_final.odb $(RELEASED_LAYOUT_DIR)/4_place.chains \
+    $(RELEASED_SYNTH_NET) $(wildcard scripts/eco_*.py) $(ECO_FILES)
+12_eco1_route.extra      := $(ECO_FILES)
+13_eco1_final.extra      := $(ECO_FILES)
+
+11_eco1_netlist.products := chains spares.csv
+13_eco1_final.products   := v spef
+
+STAGES       :=
+LATER_STAGES := 11_eco1_netlist 12_eco1_route 13_eco1_final
+FINAL_STAGE  := 13_eco1_final
+
+LAYOUT_ENV += RELEASED_LAYOUT_DIR=$(abspath $(RELEASED_LAYOUT_DIR)) RELEASED_NETLIST=$(abspath $(RELEASED_SYNTH_NET))
+
+$(LAYOUT_DIR)/11_eco1_netlist.inputs: released-layout
+
+released-layout:
+	$(MAKE) --no-print-directory ECO= final
+
+.PHONY: released-layout
+endif
+
 LAYOUT_STAGES := $(STAGES) $(foreach stage,$(LATER_STAGES),$(if $(wildcard $($(stage).script)),$(stage)))
+LAYOUT_ENV    += FINAL_STAGE=$(FINAL_STAGE)
 
 stage_database = $(if $(1),$(LAYOUT_DIR)/$(1).odb)
 stage_inputs   = $(call stage_database,$($(1).reads)) $($(1).script) flow/settings.tcl \
@@ -259,6 +341,7 @@ endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 $(foreach stage,$(filter-out $(LAYOUT_STAGES),$(LATER_STAGES)),$(eval $(call missing_stage,$(stage))))
 
+ifeq ($(ECO),)
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 scan-swap: $(LAYOUT_DIR)/2_scan_swap.odb
 pdn:       $(LAYOUT_DIR)/3_pdn.odb
@@ -268,7 +351,16 @@ groute:    $(LAYOUT_DIR)/6_groute.odb
 cts:       $(LAYOUT_DIR)/7_cts.odb
 route:     $(LAYOUT_DIR)/8_route.odb
 eco:       $(LAYOUT_DIR)/9_eco.odb
-final:     $(LAYOUT_DIR)/10_final.odb
+else
+floorplan scan-swap pdn place cts-trial groute cts route eco:
+	@echo "FAIL: $@ is a stage of the released layout; an ECO starts from its final database"; exit 1
+
+eco1-netlist: $(LAYOUT_DIR)/11_eco1_netlist.odb
+eco1-route:   $(LAYOUT_DIR)/12_eco1_route.odb
+
+.PHONY: eco1-netlist eco1-route
+endif
+final:     $(LAYOUT_DIR)/$(FINAL_STAGE).odb
 
 # Netlist of a stage, and a copy without the ports that equivalence leaves out
 netlist_inputs = $(LAYOUT_DIR)/$(1).odb flow/write_netlist.tcl flow/settings.tcl $(GRADE_SETTINGS) flow/common.tcl
@@ -301,8 +393,8 @@ GDS_BLACK_BOXES := fakeram7_64x256 fakeregfile_128x64
 
 gds: $(LAYOUT_DIR)/final.gds
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/10_final.odb scripts/merge_gds.py
-	python3 scripts/merge_gds.py --def $(LAYOUT_DIR)/10_final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/$(FINAL_STAGE).odb scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $(LAYOUT_DIR)/$(FINAL_STAGE).def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
 	    $(addprefix --black-box ,$(GDS_BLACK_BOXES)) --out $@ > $(LAYOUT_DIR)/gds.log 2>&1 \
 	    || (tail -20 $(LAYOUT_DIR)/gds.log; exit 1)
@@ -326,7 +418,7 @@ views-write:
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	for corner in $(VIEW_CORNERS); do \
 	    $(call view_session,flow/views.tcl,$(LAYOUT_DIR)/views_$$corner.log,VIEW_CORNER=$$corner); \
-	    cp -L $(LAYOUT_DIR)/10_final.$$corner.spef $(VIEWS_DIR)/cfu_$$corner.spef; \
+	    cp -L $(LAYOUT_DIR)/$(FINAL_STAGE).$$corner.spef $(VIEWS_DIR)/cfu_$$corner.spef; \
 	done
 	$(call view_session,flow/views.tcl,$(LAYOUT_DIR)/views_constraints.log,VIEW_WRITES=constraints)
 	rm -rf $(VIEWS_DIR)/work
@@ -342,7 +434,7 @@ views-check:
 	done
 	@if $(call pnr_unmatched,$(VIEW_CHECKS)/read_*.log); then \
 	    echo "FAIL: the hand-off SDC names objects that do not exist"; exit 1; fi
-	python3 scripts/compare_views.py --report $(VIEWS_DIR)/readback.txt --final-log $(LAYOUT_DIR)/10_final.log \
+	python3 scripts/compare_views.py --report $(VIEWS_DIR)/readback.txt --final-log $(LAYOUT_DIR)/$(FINAL_STAGE).log \
 	    --sdc $(VIEWS_DIR)/cfu_func.sdc --sdc $(VIEWS_DIR)/cfu_shift.sdc \
 	    $(foreach corner,$(VIEW_CORNERS),--pair $(corner) $(VIEW_CHECKS)/flat_$(corner).csv $(VIEW_CHECKS)/model_$(corner).csv \
 	        --timing $(VIEW_CHECKS)/timing_$(corner).csv \
@@ -357,9 +449,9 @@ views-check:
 PICTURE    := doc/images/cfu_floorplan$(GRADE_SUFFIX).png
 PYTHON_KIT ?= $(or $(PYTHON_EXE),python3)
 
-picture: $(LAYOUT_DIR)/10_final.odb scripts/floorplan_picture.py
+picture: $(LAYOUT_DIR)/$(FINAL_STAGE).odb scripts/floorplan_picture.py
 	mkdir -p $(dir $(PICTURE))
-	$(PYTHON_KIT) scripts/floorplan_picture.py --def $(LAYOUT_DIR)/10_final.def --lef $(GDS_LEFS) \
+	$(PYTHON_KIT) scripts/floorplan_picture.py --def $(LAYOUT_DIR)/$(FINAL_STAGE).def --lef $(GDS_LEFS) \
 	    --png $(PICTURE) > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/picture.log; exit 1)
 
 .PHONY: picture
@@ -402,8 +494,10 @@ equiv-place: $(EQUIV_PLACE_NETLIST) $(SYNTH_NET)
 
 # Constraints, endpoints, macros and supplies of the placed design. The timer
 # only warns of SDC names that match nothing, so its log is searched for them.
-check-place: $(LAYOUT_DIR)/4_place.odb
-	@$(LAYOUT_ENV) $(call pnr_run,flow/check_place.tcl,$(LAYOUT_DIR)/check_place.log) > /dev/null; \
+CHECK_STAGE := $(if $(ECO),11_eco1_netlist,4_place)
+
+check-place: $(LAYOUT_DIR)/$(CHECK_STAGE).odb
+	@CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT_ENV) $(call pnr_run,flow/check_place.tcl,$(LAYOUT_DIR)/check_place.log) > /dev/null; \
 	    status=$$?; \
 	    grep -E "^(FAIL|PASS)" $(LAYOUT_DIR)/check_place.log; \
 	    if $(call pnr_unmatched,$(LAYOUT_DIR)/check_place.log); then \
@@ -411,11 +505,23 @@ check-place: $(LAYOUT_DIR)/4_place.odb
 	    fi; \
 	    exit $$status
 
-# Outline, macros, pins, chains and routing layers against the floorplan
-check-floorplan: $(LAYOUT_DIR)/2_scan_swap.def $(LAYOUT_DIR)/4_place.def scripts/check_floorplan.py
-	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/2_scan_swap.def \
-	    --placed $(LAYOUT_DIR)/4_place.def $(addprefix --settings ,flow/settings.tcl $(GRADE_SETTINGS)) \
-	    --limits signoff/$(SIGNOFF_NAME).limits.toml > $(LAYOUT_DIR)/check_floorplan.log \
+# Outline, macros, pins, chains and routing layers against the floorplan. An
+# ECO's final layout is held to the released floorplan, with its spare
+# flip-flops off the chains.
+ifeq ($(ECO),)
+FLOORPLAN_DEF := $(LAYOUT_DIR)/2_scan_swap.def
+CHECKED_DEF   := $(LAYOUT_DIR)/4_place.def
+SPARE_LIST    :=
+else
+FLOORPLAN_DEF := $(RELEASED_LAYOUT_DIR)/2_scan_swap.def
+CHECKED_DEF   := $(LAYOUT_DIR)/$(FINAL_STAGE).def
+SPARE_LIST    := $(LAYOUT_DIR)/11_eco1_netlist.spares.csv
+endif
+
+check-floorplan: $(FLOORPLAN_DEF) $(CHECKED_DEF) scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) \
+	    --placed $(CHECKED_DEF) $(addprefix --settings ,flow/settings.tcl $(GRADE_SETTINGS)) \
+	    $(addprefix --spares ,$(SPARE_LIST)) --limits $(LIMITS_FILE) > $(LAYOUT_DIR)/check_floorplan.log \
 	    || (grep -v "^pass" $(LAYOUT_DIR)/check_floorplan.log; exit 1)
 	tail -1 $(LAYOUT_DIR)/check_floorplan.log
 
@@ -455,9 +561,9 @@ xcheck: $(XCHECK_NETLIST) $(CELL_DIR)/done
 
 # Every chain of the placed layout shifts a pattern from scan_in to scan_out.
 SCAN_DIR     := $(GRADE_BUILD)/scan
-SCAN_STAGE   ?= 4_place
+SCAN_STAGE   ?= $(if $(ECO),$(FINAL_STAGE),4_place)
 SCAN_NETLIST ?= $(LAYOUT_DIR)/$(SCAN_STAGE).v
-SCAN_CHAINS  := $(LAYOUT_DIR)/4_place.chains
+SCAN_CHAINS  := $(LAYOUT_DIR)/$(if $(ECO),11_eco1_netlist,4_place).chains
 SCAN_BENCH   := tests/cases/scan/cfu_scan_tb.sv
 
 scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_DIR)/done
@@ -476,7 +582,7 @@ CLOCK_CORNERS ?= SS FF
 CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(OWN_DIR)/clock_latency_$(corner).csv)
 CLOCK_PATHS   := $(foreach corner,$(CLOCK_CORNERS),$(OWN_DIR)/clock_paths_$(corner).csv)
 
-$(OWN_DIR)/clock_latency_%.csv $(OWN_DIR)/clock_paths_%.csv: $(LAYOUT_DIR)/10_final.odb scripts/clock_report.tcl
+$(OWN_DIR)/clock_latency_%.csv $(OWN_DIR)/clock_paths_%.csv: $(LAYOUT_DIR)/$(FINAL_STAGE).odb scripts/clock_report.tcl
 	mkdir -p $(OWN_DIR)
 	CORNER=$* OUT=$(abspath $(OWN_DIR)/clock_latency_$*.csv) PATHS=$(abspath $(OWN_DIR)/clock_paths_$*.csv) $(LAYOUT_ENV) \
 	    $(call pnr_run,scripts/clock_report.tcl,$(OWN_DIR)/clock_report_$*.log) > /dev/null \
@@ -525,6 +631,8 @@ check-bad-inputs:
 	    --file final.def=tests/cases/released_def_changed.def)
 	@$(call expect_failure,scripts/grade_design.py --base design.json --period-ns 0.750 \
 	    --out design_1250.json --check)
+	@$(call expect_failure,scripts/check_floorplan.py --floorplan build/pnr/2_scan_swap.def \
+	    --placed build/pnr/4_place.def --spares tests/cases/spares_on_chain.csv > /dev/null)
 
 # Setup endpoints of a final layout by path class at SS, under CLASS_SLACK_PS.
 # The grade's period applies, so that GRADE=1250 LAYOUT_DIR=build/pnr times
@@ -534,7 +642,7 @@ CLASS_SLACK_PS ?= 0
 CLASS_REPORT   ?= $(OWN_DIR)/path_classes
 
 path-classes: scripts/path_classes.tcl
-	@test -f $(LAYOUT_DIR)/10_final.def || { echo "FAIL: no final layout in $(LAYOUT_DIR)"; exit 1; }
+	@test -f $(LAYOUT_DIR)/$(FINAL_STAGE).def || { echo "FAIL: no final layout in $(LAYOUT_DIR)"; exit 1; }
 	mkdir -p $(dir $(CLASS_REPORT))
 	SLACK_MAX=$(CLASS_SLACK_PS) OUT=$(abspath $(CLASS_REPORT).csv) REPORT=$(abspath $(CLASS_REPORT).txt) $(LAYOUT_ENV) \
 	    $(call pnr_run,scripts/path_classes.tcl,$(CLASS_REPORT).log) > /dev/null \
@@ -546,12 +654,12 @@ path-classes: scripts/path_classes.tcl
 # Hold-buffer area and SLVT share of the final layout
 CELL_CHECKS := check-hold-buffers check-slvt
 
-$(CELL_CHECKS): check-%: $(LAYOUT_DIR)/10_final.odb scripts/check_cells.py
-	python3 scripts/check_cells.py $(subst -,_,$*) --def $(LAYOUT_DIR)/10_final.def
+$(CELL_CHECKS): check-%: $(LAYOUT_DIR)/$(FINAL_STAGE).odb scripts/check_cells.py
+	python3 scripts/check_cells.py $(subst -,_,$*) --def $(LAYOUT_DIR)/$(FINAL_STAGE).def
 
 # Both shares at each stage that has been built, without rebuilding any
 cell-shares:
-	@for stage in 4_place 7_cts 8_route 9_eco 10_final; do \
+	@for stage in 4_place 7_cts 8_route 9_eco 10_final 11_eco1_netlist 12_eco1_route 13_eco1_final; do \
 	    test -f $(LAYOUT_DIR)/$$stage.def || continue; \
 	    for check in hold_buffers slvt; do \
 	        echo "$$stage $$(python3 scripts/check_cells.py $$check --def $(LAYOUT_DIR)/$$stage.def | tail -2 | head -1)"; \
@@ -562,7 +670,7 @@ cell-shares:
 # straps under the die's bump pads
 POWER_SOURCES ?= signoff/power_sources.toml
 
-check-power-sources: $(LAYOUT_DIR)/10_final.odb scripts/power_sources.py
+check-power-sources: $(LAYOUT_DIR)/$(FINAL_STAGE).odb scripts/power_sources.py
 	mkdir -p $(OWN_DIR)
 	python3 scripts/power_sources.py $(LAYOUT_DIR)/final.def -o $(OWN_DIR)/power_sources.toml
 	sed 1d $(POWER_SOURCES) > $(OWN_DIR)/power_sources.given
@@ -595,8 +703,14 @@ check-released-place: $(SYNTH_NET) $(LAYOUT_DIR)/4_place.odb scripts/def_digest.
 	python3 scripts/def_digest.py check --digest $(RELEASED_DIGESTS) \
 	    --file cfu_synth.v=$(SYNTH_NET) --file 4_place.def=$(LAYOUT_DIR)/4_place.def
 
+# An ECO's start, the released layout, is held to the release's digest too.
+ifeq ($(ECO),)
 check-released-def: $(LAYOUT_DIR)/10_final.odb scripts/def_digest.py
 	python3 scripts/def_digest.py check --digest $(RELEASED_DIGESTS) --file final.def=$(LAYOUT_DIR)/final.def
+else
+check-released-def: released-layout scripts/def_digest.py
+	python3 scripts/def_digest.py check --digest $(RELEASED_DIGESTS) --file final.def=$(RELEASED_LAYOUT_DIR)/final.def
+endif
 
 .PHONY: check-released-place check-released-def
 
@@ -611,5 +725,5 @@ signoff: final gds views
 # RECORD=1 writes the run's figures to runs/signoff.csv, for later runs to
 # compare with. RELEASE=1 applies the release bars and compares with that
 # record, so the command refuses the two in one run.
-signoff-run:
+signoff-run: $(RTL_FILES)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 
-load_stage 4_place
+load_stage [setting_from_env CHECK_STAGE 4_place]
 
 set failures {}
 

@@ -49,13 +49,14 @@ if {$writes eq "model"} {
 if {$writes eq "constraints"} {
     set timing_corners {SS FF}
 }
-require_file [stage_file 10_final odb]
-require_file [stage_file 10_final $corner.spef]
+set final_stage [setting_from_env FINAL_STAGE 10_final]
+require_file [stage_file $final_stage odb]
+require_file [stage_file $final_stage $corner.spef]
 read_corner_libraries
-read_db [stage_file 10_final odb]
+read_db [stage_file $final_stage odb]
 set ::clock_tree_built 1
 read_modes {func shift}
-read_spef [stage_file 10_final $corner.spef]
+read_spef [stage_file $final_stage $corner.spef]
 
 # Read again, so that the port delays count from the registers' arrival
 # with the extracted wires.

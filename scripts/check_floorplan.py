@@ -123,7 +123,9 @@ class Design:
                 self.blockages.append((kind, box[0], box[1], box[2], box[3]))
         elif section == "NETS":
             name = statement.split()[1]
-            members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)
+            # A routed net's wiring follows its first '+', and its points
+            # would read as connections.
+            members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split(" + ", 1)[0])
             self.nets[name] = members
             for component, pin in members:
                 self.pins_of_component.setdefault(component, {})[pin] = name
@@ -203,7 +205,7 @@ def check_outline(report, floorplan, settings, sizes):
     return core
 
 
-def check_macros(report, placed, settings, sizes, pin_side, core):
+def check_macros(report, floorplan, placed, settings, sizes, pin_side, core):
     units = placed.units
     sixth = (core[2] - core[0]) / 6.0
     wbuf = settings["wbuf_master"]
@@ -253,7 +255,11 @@ def check_macros(report, placed, settings, sizes, pin_side, core):
 
     # Keep-outs: no cell within a macro's halo, closed gaps between
     # neighbouring write buffers, soft blockages in the spine band
-    macros = [box_of(component, sizes, units) for component in placed.components.values()
+    # The halos are the placement keep-outs, laid at the floorplan. The route
+    # stage moves the repack macros that face east by less than an M3 pitch
+    # towards their pins, so a routed layout is judged at the floorplan's
+    # macro places.
+    macros = [box_of(component, sizes, units) for component in floorplan.components.values()
               if component["master"] in (wbuf, repack)]
     intruders = []
     for name, component in placed.components.items():
@@ -320,11 +326,28 @@ def check_pins(report, placed_path, pin_order_path, settings, core, units):
                  + (f", such as {moved[0]})" if moved else ")"))
 
 
-def check_scan(report, placed, settings):
+def read_spares(path):
+    """Instance names of an ECO's spare cells, from its list."""
+    if not path:
+        return set()
+    with open(path) as handle:
+        return {row["instance"] for row in csv.DictReader(row for row in handle if not row.startswith("#"))}
+
+
+def check_scan(report, placed, settings, spares):
     chain_count = int(settings["chain_count"])
     first_stage = re.compile(settings["sync_first_stage"])
     masters = {name: component["master"] for name, component in placed.components.items()}
     scan_flops = {name for name, master in masters.items() if master.startswith("SDF")}
+
+    # Spare flip-flops stay off the chains, and each one on the list must exist.
+    spare_flops = {name for name in spares if masters.get(name, "").startswith("SDF")}
+    missing = sorted(name for name in spares if name not in masters)
+    if spares:
+        report.check(not missing, f"{len(spares)} listed spare cells placed" +
+                     (f" ({len(missing)} missing, such as {missing[0]})" if missing else ""))
+        report.check(spare_flops, f"{len(spare_flops)} spare scan flops, on no chain")
+    scan_flops -= spare_flops
     plain = [name for name, master in masters.items() if master.startswith("DFFHQN")]
     report.check(not plain, f"every DFFHQN swapped for a scan flop ({len(plain)} left)")
 
@@ -348,7 +371,7 @@ def check_scan(report, placed, settings):
                 outputs = placed.pins_of_component.get(component, {})
                 if master.startswith("SDF") and pin == "SI":
                     found.append(("flop", component))
-                elif re.match(r"(BUF|INV|HB)", master) and pin == "A" and "Y" in outputs:
+                elif re.match(r"(BUF|INV|HB|CKINV)", master) and pin == "A" and "Y" in outputs:
                     pending.append(outputs["Y"])
                 elif master.startswith("DLL") and pin == "D" and "Q" in outputs:
                     pending.append(outputs["Q"])
@@ -384,6 +407,7 @@ def check_scan(report, placed, settings):
     report.check(lengths and max(lengths) - min(lengths) <= 1,
                  f"chain lengths {min(lengths)} to {max(lengths)} flops")
     report.check(on_chain == scan_flops, f"every scan flop on one chain ({len(on_chain)} of {len(scan_flops)})")
+    report.check(not on_chain & spare_flops, "no spare flop on a chain")
     report.check(not ends_on_sync, "no chain ends on a synchronizer's first stage" +
                  (f" (chains {ends_on_sync})" if ends_on_sync else ""))
 
@@ -412,10 +436,12 @@ def main():
     parser.add_argument("--limits", default=os.path.join(root, "signoff/cfu.limits.toml"))
     parser.add_argument("--pin-order", default=os.path.join(root, "doc/pin_order.csv"))
     parser.add_argument("--platform", default=platform)
+    parser.add_argument("--spares", help="an ECO's list of spare cells, whose flip-flops are on no chain")
     arguments = parser.parse_args()
 
     arguments.settings = arguments.settings or [os.path.join(root, "flow/settings.tcl")]
-    for path in (arguments.floorplan, arguments.placed, *arguments.settings, arguments.limits):
+    for path in (arguments.floorplan, arguments.placed, *arguments.settings, arguments.limits,
+                 *([arguments.spares] if arguments.spares else [])):
         if not os.path.exists(path):
             sys.exit(f"FAIL  missing input {path}")
     settings = {}
@@ -437,9 +463,9 @@ def main():
     if unknown:
         sys.exit(1)
     core = check_outline(report, floorplan, settings, sizes)
-    check_macros(report, placed, settings, sizes, pin_side, core)
+    check_macros(report, floorplan, placed, settings, sizes, pin_side, core)
     check_pins(report, arguments.placed, arguments.pin_order, settings, core, placed.units)
-    check_scan(report, placed, settings)
+    check_scan(report, placed, settings, read_spares(arguments.spares))
     check_layers(report, settings, limits)
 
     print(f"{'FAIL' if report.failures else 'PASS'}: {report.failures} of the floorplan and scan checks failed")

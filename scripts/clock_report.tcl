@@ -5,8 +5,9 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow closing.tcl]
 
 set corner      [setting_from_env CORNER SS]
-set def_file    [setting_from_env DEF  [stage_file 10_final def]]
-set spef_file   [setting_from_env SPEF [stage_file 10_final $corner.spef]]
+set final_stage [setting_from_env FINAL_STAGE 10_final]
+set def_file    [setting_from_env DEF  [stage_file $final_stage def]]
+set spef_file   [setting_from_env SPEF [stage_file $final_stage $corner.spef]]
 set output_file [setting_from_env OUT  $repo_dir/build/own/clock_latency_$corner.csv]
 set paths_file  [setting_from_env PATHS $repo_dir/build/own/clock_paths_$corner.csv]
 set timing_corners [list $corner]

@@ -11,8 +11,9 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow closing.tcl]
 
 set corner      [setting_from_env CORNER SS]
-set def_file    [setting_from_env DEF  [stage_file 10_final def]]
-set spef_file   [setting_from_env SPEF [stage_file 10_final $corner.spef]]
+set final_stage [setting_from_env FINAL_STAGE 10_final]
+set def_file    [setting_from_env DEF  [stage_file $final_stage def]]
+set spef_file   [setting_from_env SPEF [stage_file $final_stage $corner.spef]]
 set slack_max   [setting_from_env SLACK_MAX 0]
 set output_file [setting_from_env OUT    $build_dir/path_classes.csv]
 set report_file [setting_from_env REPORT $build_dir/path_classes.txt]

@@ -1,0 +1,38 @@
+# ==============================================================================
+# cfu_1250_eco1.toml : sign-off of ECO 1 (channel enable), 1.25 GHz grade
+# ==============================================================================
+
+include = ["signoff/cfu_1250.limits.toml", "signoff/power_sources.toml", "signoff/cfu_block.toml",
+           "signoff/cfu_eco1_block.toml"]
+design  = "design_1250_eco1.json"
+
+[files]
+synth = "build/1250/eco1/synth/cfu_synth.v"
+def   = "build/1250/eco1/pnr/final.def"
+gds   = "build/1250/eco1/pnr/final.gds"
+
+# ==============================================================================
+# Modes
+# ==============================================================================
+
+# CFU_DESIGN names the design file whose clk_core period the constraints read.
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cfu_func.sdc"]
+vars = { CFU_DESIGN = "design_1250_eco1.json" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cfu_shift.sdc"]
+vars = { CFU_DESIGN = "design_1250_eco1.json" }
+
+# ==============================================================================
+# Released layout
+# ==============================================================================
+
+[frozen]
+start  = "build/1250/pnr/final.def"
+keep   = ["pins", "pin_order", "outline", "clock_tree"]
+except = []
+reason = "the ECO adds flip-flops for the channel enable, which hang on existing clock-tree leaves as new sinks"
