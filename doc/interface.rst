@@ -367,7 +367,8 @@ takes at most 16 clk_reg cycles after the release while the register block
 is out of reset. ``d2d_tx_valid``, ``chN_cmd_valid`` and ``chN_wr_valid``
 can rise as soon as there is data, and ``chN_rd_ready`` rises within three
 cycles after the release, because the release passes a two-stage reset
-synchronizer.
+synchronizer. In revision 2, ``chN_rd_ready`` waits for the configuration
+load (section 8.3).
 
 The register port keeps working through a core reset. A read of a core
 register (section 7) while the core is in reset returns 0 without waiting
@@ -457,3 +458,142 @@ two cycles, either result is allowed.
 A write to CREDIT_WAIT reaches the core within 16 clk_reg cycles after
 ``reg_ack``. The new value applies to credits that begin to wait after it
 arrives.
+
+8 Channel enable (revision 2)
+================================================================================
+
+8.1 Function
+--------------------------------------------------------------------------------
+
+Revision 2 of the unit (release 1.2, ID 0x43465502) lets firmware leave out
+channels whose controllers are faulty. Wafer test of the base die can find a
+channel controller faulty and fuse it off, and the die then ships with the
+other 11 channels working. A fused-off controller's outputs toward the unit
+are undefined: they can hold any value and change at any time. Firmware
+writes the channels to use into CHANNEL_ENABLE, and the core takes them at
+its next reset. Everything in sections 1 to 7 holds for revision 2, apart
+from what this section changes. With every channel enabled, which is the
+reset value, revision 2 behaves as revision 1 at every port and in every
+cycle, apart from the register reads of section 8.2 and the later rise of
+``chN_rd_ready`` after a core reset (section 8.3).
+
+The latency and throughput of section 5 hold for the enabled channels.
+Ports, clocks, modes and scan are unchanged.
+
+8.2 Registers
+--------------------------------------------------------------------------------
+
+Revision 2 changes two registers and adds two, as listed in the next table.
+The two new addresses are no longer unmapped. The other registers of
+section 7.2 are unchanged.
+
+======= ============== ====== ====== ============ =================================
+Address Name           Access Domain Reset        Bits
+======= ============== ====== ====== ============ =================================
+0x00    ID             RO     reg    0x43465502   31:0 identifier, revision 2 in 7:0
+0x10    CORE_STATUS    RO     core   0x00000000   0 core running, as before;
+                                                  19:8 channel enables that the
+                                                  core uses, bit 8+N for channel N
+0x2C    CHANNEL_ENABLE RW     reg    0x00000FFF   11:0 bit N enables channel N;
+                                                  31:12 read 0, writes ignored
+0x30    DROP_DISABLED  RO     core   0x00000000   15:0 requests dropped for a
+                                                  disabled channel, saturating
+======= ============== ====== ====== ============ =================================
+
+CHANNEL_ENABLE reads back the last value written at once. CORE_STATUS bits
+19:8 show the enables that the core applies, which change only at the load
+of section 8.3. DROP_DISABLED is cleared by a core reset and kept through a
+register reset, as the other core registers are.
+
+8.3 Enable load
+--------------------------------------------------------------------------------
+
+The core takes CHANNEL_ENABLE only in the configuration load that follows a
+core reset, the one after which ``d2d_rx_ready`` rises (section 6.1). Its
+copy of the enables is 0, with every channel disabled, from the first
+clk_core edge of the core reset until that load. A later load, sent after a
+register write or a register reset, updates CREDIT_WAIT as in revision 1 and
+leaves the core's enables unchanged. A write to CHANNEL_ENABLE therefore takes
+effect at the next core reset, and no request or line that the unit holds is
+stranded by a change in mid-traffic.
+
+Every ``chN_rd_ready`` is 0 after a core reset until the load, and not only
+for the three cycles of revision 1. The ``chN_rd_ready`` of an enabled channel
+rises no earlier than ``d2d_rx_ready`` and at most 4 cycles after it. The
+controllers are reset with the unit and hold no read line then, so nothing is
+lost, and a fused-off controller cannot fill the repack buffer before its
+enable arrives.
+
+The load carries the value that CHANNEL_ENABLE holds when the register block
+answers the core's request. The outcome of a write that meets a core reset
+is as follows.
+
+=================================================== ============================
+Write to CHANNEL_ENABLE, ``reg_ack`` rises          Enables that the core takes
+=================================================== ============================
+before ``rst_core_n`` is released                   the written value
+after ``d2d_rx_ready`` has risen                    the value before the write,
+                                                    until the next core reset
+between the release and the rise of                 either value; CORE_STATUS
+``d2d_rx_ready``                                    bits 19:8 show which
+=================================================== ============================
+
+8.4 Requests to a disabled channel
+--------------------------------------------------------------------------------
+
+The credit counts of a disabled channel are never taken, so they stay at 6
+command credits and 32 line credits, and a request to that channel always
+passes the credit check. A read or write to a disabled channel passes the
+format, credit and short checks of section 3.5 exactly as a request to an
+enabled channel does. A write claims its two data slots as in section 3.3.
+A request that passes the checks is then dropped, as follows.
+
+- It is counted in DROP_DISABLED and never reaches the channel's ports.
+- It takes no credit and returns none.
+- A write's two data slots are discarded. They are not given to a later write
+  of the flit and are not counted in DROP_ORPHAN.
+
+A request to a disabled channel that fails the format or short check is
+dropped and counted as in section 3.5, and is not counted in DROP_DISABLED. A
+short write to a disabled channel returns its command and line credits in a
+trailer as in revision 1, so the trailer's counts for a disabled channel
+carry only the credits of its short writes. An adapter that sends requests
+to a disabled channel uses up its own credits for that channel, since they
+never come back.
+
+8.5 Ports of a disabled channel
+--------------------------------------------------------------------------------
+
+While channel N is disabled in the core, ``chN_cmd_valid``, ``chN_wr_valid``
+and ``chN_rd_ready`` are 0, and ``chN_cmd_data`` and ``chN_wr_data`` hold a
+constant value, which is not specified. The channel's inputs
+``chN_cmd_ready``, ``chN_wr_ready``, ``chN_rd_valid``, ``chN_rd_data`` and
+``chN_rd_tag`` are ignored. No value on them, unknown included, reaches any
+other output, register or SRAM input of the unit. The channel's write buffer
+is never enabled.
+
+8.6 Resets
+--------------------------------------------------------------------------------
+
+The effect of each reset alone on the channel enables is listed in the next
+table.
+
+=================== ==================== ======================== ==============
+Reset               CHANNEL_ENABLE       Core's enables           DROP_DISABLED
+=================== ==================== ======================== ==============
+``rst_core_n``      kept                 0, then CHANNEL_ENABLE   cleared
+alone                                    at the load
+``rst_reg_n``       0x00000FFF           kept                     kept
+alone
+=================== ==================== ======================== ==============
+
+The enables are right only if CHANNEL_ENABLE has been written before the
+load that follows a core reset. At power-on, and whenever both resets are
+asserted together, ``rst_reg_n`` must be released first and CHANNEL_ENABLE
+written before ``rst_core_n`` is released. A core released earlier waits for
+the register block and takes the reset value 0x00000FFF in the load that the
+register block sends after its own release, with every channel enabled. It
+must then be reset again once CHANNEL_ENABLE has been written. After a
+register reset alone, firmware must write CHANNEL_ENABLE again before the
+next core reset, because the register has returned to 0x00000FFF while the
+core goes on with its enables.
