@@ -132,7 +132,7 @@ run_steps = passed=0; failed=0; \
 # Continuous integration
 # ==============================================================================
 
-CI_STEPS := check-design-files ci-flow ci-early
+CI_STEPS := check-design-files ci-flow ci-early ci-eco
 
 ci:
 	@$(call run_steps,$(CI_STEPS),)
@@ -165,6 +165,14 @@ ci-grade:
 	$(MAKE) --no-print-directory early EARLY_INPUT=$(SYNTH_NET)
 	$(MAKE) --no-print-directory place check-released-place check-place check-floorplan equiv-place
 
+# ECO 1 on the patched RTL: the bench, coverage and mutants once, and lock and
+# design for each grade's configuration
+ci-eco:
+	$(MAKE) --no-print-directory ECO=1 signoff-ci
+	@for grade in $(filter-out 1125,$(GRADES)); do \
+	    $(MAKE) --no-print-directory ECO=1 GRADE=$$grade signoff-ci SIGNOFF_CI_CHECKS=lock,design || exit 1; \
+	done
+
 # The faster grades' design files, written from design.json
 design-files:
 	$(foreach grade,$(filter-out 1125,$(GRADES)),python3 scripts/grade_design.py --base design.json \
@@ -178,12 +186,13 @@ check-design-files:
 	$(foreach grade,$(filter-out 1125,$(GRADES)),python3 scripts/grade_design.py --base design_eco1.json \
 	    --period-ns $(GRADE_PERIOD_NS_$(grade)) --out design_$(grade)_eco1.json --check &&) true
 
-.PHONY: ci-flow ci-flow-steps ci-early ci-grades ci-grade design-files check-design-files
+.PHONY: ci-flow ci-flow-steps ci-early ci-grades ci-grade ci-eco design-files check-design-files
 
-SIGNOFF_CI_OUT ?= build/signoff/ci$(GRADE_SUFFIX)
+SIGNOFF_CI_OUT    ?= build/signoff/ci$(GRADE_SUFFIX)$(if $(ECO),_eco1)
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-ci: $(RTL_FILES)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI_OUT)
 
 # ==============================================================================
 # Synthesis
@@ -446,13 +455,13 @@ views-check:
 
 # Picture of the routed layout for the README and the plan: the SRAMs, the
 # cells coloured by unit and the clk_core tree
-PICTURE    := doc/images/cfu_floorplan$(GRADE_SUFFIX).png
+PICTURE    := doc/images/cfu_floorplan$(GRADE_SUFFIX)$(if $(ECO),_eco1).png
 PYTHON_KIT ?= $(or $(PYTHON_EXE),python3)
 
 picture: $(LAYOUT_DIR)/$(FINAL_STAGE).odb scripts/floorplan_picture.py
 	mkdir -p $(dir $(PICTURE))
 	$(PYTHON_KIT) scripts/floorplan_picture.py --def $(LAYOUT_DIR)/$(FINAL_STAGE).def --lef $(GDS_LEFS) \
-	    --png $(PICTURE) > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/picture.log; exit 1)
+	    $(addprefix --spares ,$(SPARE_LIST)) --png $(PICTURE) > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/picture.log; exit 1)
 
 .PHONY: picture
 

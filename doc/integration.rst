@@ -357,3 +357,46 @@ unchanged. The static drop inside the block is 20.1 mV on VDD (2.87%) and
 19.6 mV on VSS (2.80%), so the block takes 2.87% of its 3% share of the
 drop budget, at the top rows beside write buffers 0 and 2. Over the repack
 column, whose grid the grade makes denser, it is 15.4 mV and 15.3 mV.
+
+8 ECO 1: channel enable (release 1.2)
+================================================================================
+
+8.1 What changes for the neighbours
+--------------------------------------------------------------------------------
+
+ECO 1 adds the channel enable of the interface specification, section 8, to
+both grades as a functional change of their released layouts. Outline,
+pins and pin order, supply pins and bump requirements, port names, clocks,
+modes, scan ports and the 20 scan chains at their ports are unchanged, so a
+top that holds a released grade takes the ECO's views in its place without
+a change of floorplan or wiring. ``make views ECO=1`` (with ``GRADE=1250``
+for the faster grade) builds them under ``build/eco1/`` and
+``build/1250/eco1/``, and they are read back as section 6 describes.
+
+A disabled channel's ``chN_cmd_valid``, ``chN_wr_valid`` and
+``chN_rd_ready`` stay 0, and its inputs are ignored, so a fused-off
+controller may leave them at any value. The D2D adapter must not send
+requests to a disabled channel: the unit drops them and returns no credit
+for them, so the adapter's credits for that channel run out.
+
+8.2 Reset order and firmware
+--------------------------------------------------------------------------------
+
+The core takes CHANNEL_ENABLE only in the configuration load that follows
+its reset. Firmware must therefore keep to the following order.
+
+1. At power-on, and whenever both resets are asserted together, release
+   ``rst_reg_n`` first, while ``rst_core_n`` is still asserted.
+2. Write CHANNEL_ENABLE with the channels that wafer test left working.
+3. Release ``rst_core_n``. The core loads the enables, raises
+   ``d2d_rx_ready``, and then raises ``chN_rd_ready`` of the enabled
+   channels.
+4. Read CORE_STATUS and check that bits 19:8 equal the value written.
+
+A core released before CHANNEL_ENABLE was written runs with every channel
+enabled (the register's reset value) and must be reset again, together with
+the D2D link and the controllers, after the write. After a register reset
+alone, the register returns to 0x00000FFF while the core keeps its enables,
+so firmware must write CHANNEL_ENABLE again before the next core reset. A
+write to CHANNEL_ENABLE while the core runs changes nothing until the next
+core reset.

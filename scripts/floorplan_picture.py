@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import csv
 import glob
 import os
 import re
@@ -43,6 +44,7 @@ UNITS = [
 ]
 OTHER_UNIT   = ("other", "#b4b4b4")
 MACRO_COLOUR = "#000000"
+SPARE_COLOUR = "#e0008a"
 PIN_COLOUR   = "#404040"
 TEXT_COLOUR  = "#000000"
 
@@ -391,6 +393,7 @@ def main():
     parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
     parser.add_argument("--clock-levels", type=int, default=7,
                         help="upper levels of the clk_core tree whose routing is drawn, 0 for none")
+    parser.add_argument("--spares", help="an ECO's list of spare cells, drawn as open diamonds")
     args = parser.parse_args()
     started = time.time()
 
@@ -533,6 +536,25 @@ def main():
         picture.text(labels, label, centre.x / DBU_PER_UM, centre.y / DBU_PER_UM,
                      text_height * (0.8 if tall else 1.2), align="centre", vertical=tall)
 
+    # Spare cells
+    spare_names = set()
+    if args.spares:
+        if not os.path.isfile(args.spares):
+            fail(f"missing spare list {args.spares}")
+        with open(args.spares) as handle:
+            spare_names = {row["instance"].replace("\\", "")
+                           for row in csv.DictReader(line for line in handle if not line.startswith("#"))}
+        plain_boxes = {plain: box for _, plain, box in cells}
+        missing = sorted(spare_names - set(plain_boxes))
+        if missing:
+            fail(f"{len(missing)} spare cells not in the layout, such as {missing[0]}")
+        shapes = picture.layer(rgb(SPARE_COLOUR), filled=False, width=2)
+        size = marker
+        for name in spare_names:
+            centre = plain_boxes[name].center()
+            shapes.insert(db.Polygon([db.Point(centre.x, centre.y - size), db.Point(centre.x + size, centre.y),
+                                      db.Point(centre.x, centre.y + size), db.Point(centre.x - size, centre.y)]))
+
     # Die and pins
     die_shapes = picture.layer(rgb("#000000"), filled=False, width=1)
     die_shapes.insert(db.DBox(*die).to_itype(picture.layout.dbu))
@@ -606,6 +628,8 @@ def main():
     caption = ", ".join(f"{count} {kind} {master}"
                         for (kind, master), count in sorted(kinds.items(), reverse=True))
     items.append(("macro", "", MACRO_COLOUR, caption, 2))
+    if spare_names:
+        items.append(("spare", "", SPARE_COLOUR, f"spare cells  {len(spare_names)}", 1))
     items.append(("note", "", "", "two-tone swatch: even, odd channels", 2))
 
     row, column = 0, 0
@@ -637,6 +661,10 @@ def main():
             picture.layer(rgb(colour)).insert(wire.to_itype(picture.layout.dbu))
         elif kind == "macro":
             picture.layer(rgb(colour), filled=False, width=2).insert(box.to_itype(picture.layout.dbu))
+        elif kind == "spare":
+            diamond = db.DPolygon([db.DPoint(centre.x, centre.y - 1.6), db.DPoint(centre.x + 1.6, centre.y),
+                                   db.DPoint(centre.x, centre.y + 1.6), db.DPoint(centre.x - 1.6, centre.y)])
+            picture.layer(rgb(colour), filled=False, width=2).insert(diamond.to_itype(picture.layout.dbu))
         picture.text(text, caption, x + swatch * 2.2, y, text_height * 0.9)
     rows = row + 1
 
