@@ -13,6 +13,7 @@ const
   IGNORING_CHANNEL:  1;
   CONTROLLER_SLOTS:  2;
   PENDING_MAX:       3;
+  ENABLE_SETS:       4;    -- 2 to the power CHANNELS
 
 type
   channel_t:        0..CHANNELS-1;
@@ -30,6 +31,7 @@ type
   owed_index_t:     0..SLOTS-1;
   waiting_count_t:  0..CONTROLLER_SLOTS;
   waiting_index_t:  0..CONTROLLER_SLOTS-1;
+  enable_set_t:     0..ENABLE_SETS-1;
 
   opcode_t:         enum { OP_NONE, OP_READ, OP_WRITE };
 
@@ -108,6 +110,8 @@ var
   claim:          array [slot_t] of claim_t;
 
   -- unit
+  enabled:        array [channel_t] of boolean;
+  dropped:        array [channel_t] of credits_t;
   unit:           array [channel_t] of credits_t;
   next_seq:       array [channel_t] of id_t;
   queue:          array [channel_t] of queue_t;
@@ -318,8 +322,20 @@ begin
   pending[c].line := (pending[c].line + 1) % (PENDING_MAX + 1);
 end;
 
--- Only an accepted write claims data slots.  A short write takes no credit
--- from the decoder's counts, and its credits go back in a trailer.
+-- The credits that the adapter spent on a dropped request never come back,
+-- so they are counted for the disabled channel's credit invariant.
+procedure drop_disabled(c: channel_t; write: boolean);
+begin
+  dropped[c].cmd := dropped[c].cmd + 1;
+  if write then
+    dropped[c].line := dropped[c].line + 1;
+  endif;
+end;
+
+-- Only a write that passes the checks claims data slots.  A short write
+-- takes no credit from the decoder's counts, and its credits go back in a
+-- trailer.  A disabled channel's requests pass the same checks and are
+-- dropped after them, and a write's claimed slots are then discarded.
 procedure decode(opcode: opcode_t; target: target_t; id: id_t);
 var claimed: boolean;
 begin
@@ -335,20 +351,30 @@ begin
   endif;
 
   if opcode = OP_READ then
+    if !enabled[target] then
+      drop_disabled(target, false);
+      return;
+    endif;
     unit[target].cmd := unit[target].cmd - 1;
     enqueue(target, false, 0);
     return;
   endif;
 
+  -- short
   claim_slots(target, claimed);
-  if claimed then
-    unit[target].cmd := unit[target].cmd - 1;
-    unit[target].line := unit[target].line - 1;
-    enqueue(target, true, id);
-  else
+  if !claimed then
     return_cmd(target, false);
     return_line(target, false);
+    return;
   endif;
+
+  if !enabled[target] then
+    drop_disabled(target, true);
+    return;
+  endif;
+  unit[target].cmd := unit[target].cmd - 1;
+  unit[target].line := unit[target].line - 1;
+  enqueue(target, true, id);
 end;
 
 procedure send_request(r: request_t);
@@ -412,7 +438,7 @@ begin
   if in_flit then
     for s: slot_t do
       if s >= beat & data_map[s] then
-        if claim[s].claimed then
+        if claim[s].claimed & enabled[c] then
           if claim[s].channel = c & claim[s].half = 0 then
             count := count + 1;
           endif;
@@ -421,6 +447,23 @@ begin
     end;
   endif;
   return count;
+end;
+
+function own_data(c: channel_t): boolean;
+begin
+  for l: line_index_t do
+    if l < wbuf[c].count then
+      if wbuf[c].line[l].data[0].channel != c then
+        return false;
+      endif;
+      if wbuf[c].line[l].state = LINE_FULL then
+        if wbuf[c].line[l].data[1].channel != c then
+          return false;
+        endif;
+      endif;
+    endif;
+  end;
+  return true;
 end;
 
 ------------------------------------------------------------------------------
@@ -512,7 +555,7 @@ end;
 -- line is in, as a controller may do.
 function command_can_move(c: channel_t): boolean;
 begin
-  if queue[c].count = 0 then
+  if !enabled[c] | queue[c].count = 0 then
     return false;
   endif;
   return c != HOLD_CHANNEL | !queue[c].entry[0].write
@@ -521,7 +564,7 @@ end;
 
 function line_can_move(c: channel_t): boolean;
 begin
-  if wbuf[c].count = 0 then
+  if !enabled[c] | wbuf[c].count = 0 then
     return false;
   endif;
   return wbuf[c].line[0].state = LINE_FULL;
@@ -544,31 +587,58 @@ end;
 -- Reset
 ------------------------------------------------------------------------------
 
+procedure core_reset(adapter_ignores_credits: boolean; enables: enable_set_t);
+var bits: enable_set_t;
+begin
+  ignores_credits := adapter_ignores_credits;
+  in_flit := false;
+  owed_count := 0;
+  bits := enables;
+  for c: channel_t do
+    enabled[c] := bits % 2 = 1;
+    bits := bits / 2;
+    dropped[c].cmd := 0;
+    dropped[c].line := 0;
+    if !credited(c) then
+      undefine host[c];
+    else
+      host[c].cmd := QUEUE_DEPTH;
+      host[c].line := LINES;
+    endif;
+    host_write_id[c] := 0;
+    unit[c].cmd := QUEUE_DEPTH;
+    unit[c].line := LINES;
+    next_seq[c] := 0;
+    queue[c].count := 0;
+    wbuf[c].count := 0;
+    pending[c].cmd := 0;
+    pending[c].line := 0;
+    controller[c].next_seq := 0;
+    controller[c].waiting := WAIT_NONE;
+    controller[c].count := 0;
+  end;
+end;
+
 ruleset adapter_ignores_credits: boolean do
   startstate "core reset"
   begin
-    ignores_credits := adapter_ignores_credits;
-    in_flit := false;
-    owed_count := 0;
-    for c: channel_t do
-      if !credited(c) then
-        undefine host[c];
-      else
-        host[c].cmd := QUEUE_DEPTH;
-        host[c].line := LINES;
-      endif;
-      host_write_id[c] := 0;
-      unit[c].cmd := QUEUE_DEPTH;
-      unit[c].line := LINES;
-      next_seq[c] := 0;
-      queue[c].count := 0;
-      wbuf[c].count := 0;
-      pending[c].cmd := 0;
-      pending[c].line := 0;
-      controller[c].next_seq := 0;
-      controller[c].waiting := WAIT_NONE;
-      controller[c].count := 0;
-    end;
+    core_reset(adapter_ignores_credits, ENABLE_SETS - 1);
+  end;
+end;
+
+-- The enables stay fixed from the core reset, as the core takes them only
+-- in the load that follows it, so the load itself is not modelled.
+-- Channels are disabled only under an adapter that keeps the credit rule.
+-- A disabled channel's counts stay full, so it never drops for credit, and
+-- the enabled channel's credit drops are checked in the run above.  The
+-- adapter still spends its credits on a disabled channel, which bounds the
+-- requests that it can send there.  With three slots a write whose slots are
+-- discarded leaves too few for a later write of the flit, which is then
+-- short, so no write is accepted behind discarded slots.
+ruleset enables: 0..ENABLE_SETS-2 do
+  startstate "core reset with channels disabled"
+  begin
+    core_reset(false, enables);
   end;
 end;
 
@@ -614,8 +684,12 @@ rule "data slot"
 var data: slot_data_t;
 begin
   take_owed(data);
+
+  -- a disabled channel's slots are discarded
   if claim[beat].claimed then
-    fill(claim[beat].channel, claim[beat].half, data);
+    if enabled[claim[beat].channel] then
+      fill(claim[beat].channel, claim[beat].half, data);
+    endif;
   endif;
   next_beat();
   normalize();
@@ -693,7 +767,7 @@ invariant "unit credits match the queue and the write buffer"
 -- adapter + held in the unit + pending = initial.
 invariant "adapter credits and pending credits make up the unit's"
   forall c: channel_t do
-    !credited(c)
+    !credited(c) | !enabled[c]
     | (host[c].cmd + pending[c].cmd = unit[c].cmd
        & host[c].line + pending[c].line = unit[c].line)
   end;
@@ -704,6 +778,26 @@ invariant "adapter credits and pending credits make up the unit's"
 invariant "no deadlock"
   in_flit | drained() | credits_pending()
   | exists c: channel_t do command_can_move(c) | line_can_move(c) end;
+
+invariant "disabled channel counts stay full"
+  forall c: channel_t do
+    enabled[c] | (unit[c].cmd = QUEUE_DEPTH & unit[c].line = LINES)
+  end;
+
+-- Only a short write gives a disabled channel's credits back.
+invariant "disabled channel credits spent only on dropped requests"
+  forall c: channel_t do
+    enabled[c]
+    | (host[c].cmd + pending[c].cmd + dropped[c].cmd = QUEUE_DEPTH
+       & host[c].line + pending[c].line + dropped[c].line = LINES)
+  end;
+
+-- A write dropped for a disabled channel sends that channel in its data, so
+-- its slots reaching any other write would show here.
+invariant "write lines hold only their own channel's data"
+  forall c: channel_t do
+    own_data(c)
+  end;
 
 cover "queue full"
   exists c: channel_t do queue[c].count = QUEUE_DEPTH end;
@@ -718,3 +812,9 @@ cover "line ahead of its command"
 
 cover "command ahead of its line"
   exists c: channel_t do controller[c].waiting = WAIT_COMMANDS end;
+
+cover "write dropped for a disabled channel"
+  exists c: channel_t do dropped[c].line > 0 end;
+
+cover "short write to a disabled channel"
+  exists c: channel_t do !enabled[c] & pending[c].line > 0 end;
