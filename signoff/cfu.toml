@@ -2,7 +2,8 @@
 # cfu.toml : sign-off configuration of the channel fan-out unit, 1.125 GHz grade
 # ==============================================================================
 
-include = ["signoff/cfu.limits.toml", "signoff/power_sources.toml", "signoff/cfu_block.toml"]
+include = ["signoff/cfu.limits.toml", "signoff/power_sources.toml", "signoff/cfu_block.toml",
+           "signoff/cfu_rev1.toml"]
 design  = "design.json"
 
 [files]

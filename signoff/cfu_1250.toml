@@ -2,7 +2,8 @@
 # cfu_1250.toml : sign-off configuration of the channel fan-out unit, 1.25 GHz grade
 # ==============================================================================
 
-include = ["signoff/cfu_1250.limits.toml", "signoff/power_sources.toml", "signoff/cfu_block.toml"]
+include = ["signoff/cfu_1250.limits.toml", "signoff/power_sources.toml", "signoff/cfu_block.toml",
+           "signoff/cfu_rev1.toml"]
 design  = "design_1250.json"
 
 [files]

@@ -84,12 +84,3 @@ reason = "held in clk_reg while the toggle or request that loads them is synchro
 scheme = "qualified"
 from   = ["u_regs.u_core.status_data*"]
 reason = "held in clk_core from the capture until the synchronized acknowledge loads it into reg_rdata"
-
-# ==============================================================================
-# Coverage
-# ==============================================================================
-
-[[coverage.exclude]]
-module = "cfu_regs_core"
-text   = ["default: status_value"]
-reason = "status_select is loaded only for the core registers at indices 4 to 10, as their index less 4, so it never holds 7"
