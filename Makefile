@@ -303,7 +303,7 @@ ifneq ($(ECO),)
 13_eco1_final.reads      := 12_eco1_route
 
 ECO_FILES                := flow/eco1_common.tcl $(CLOSING_FILES)
-11_eco1_netlist.extra    := $(RELEASED_LAYOUT_DIR)/10_final.odb $(RELEASED_LAYOUT_DIR)/4_place.chains \
+11_eco1_netlist.extra    := $(RELEASED_LAYOUT_DIR)/10_final.odb $(RELEASED_LAYOUT_DIR)/10_final.v $(RELEASED_LAYOUT_DIR)/4_place.chains \
     $(RELEASED_SYNTH_NET) $(wildcard scripts/eco_*.py) $(ECO_FILES)
 12_eco1_route.extra      := $(ECO_FILES)
 13_eco1_final.extra      := $(ECO_FILES)
@@ -464,6 +464,17 @@ picture: $(LAYOUT_DIR)/$(FINAL_STAGE).odb scripts/floorplan_picture.py
 	    $(addprefix --spares ,$(SPARE_LIST)) --png $(PICTURE) > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/picture.log; exit 1)
 
 .PHONY: picture
+
+# The spare cells of an ECO's layout with their places, kept in doc/ for the
+# metal-only changes that may follow
+SPARE_DOC := doc/spare_cells$(GRADE_SUFFIX)_eco1.csv
+
+spares: $(LAYOUT_DIR)/11_eco1_netlist.spares.csv
+	@test -n "$(ECO)" || { echo "FAIL: spare cells belong to an ECO; give ECO=1"; exit 1; }
+	{ echo "# Spare cells of ECO 1$(if $(GRADE_NAME), at $(GRADE_NAME)), written by make spares from $<"; cat $<; } > $(SPARE_DOC)
+	@echo "wrote $(SPARE_DOC): $$(grep -vc '^#\|^instance' $(SPARE_DOC)) cells"
+
+.PHONY: spares
 
 # ==============================================================================
 # Equivalence

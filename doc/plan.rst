@@ -1106,12 +1106,12 @@ The models are listed in the next table.
 ================== ======================================= ============ ========
 Model              Scope and size                          States       Time
 ================== ======================================= ============ ========
-cfu_credit         adapter, decoder, command queues,       3.2 million  about
-                   write buffers, write ports, trailers,                60 s
+cfu_credit         adapter, decoder, command queues,       3.6 million  about
+                   write buffers, write ports, trailers,                110 s
                    controllers. 2 channels, 2 command
                    credits, 2 lines, a header with two
                    request positions and 3 slots of one
-                   request each
+                   request each, channel enables
 cfu_wbuf_arbiter   one channel's spine announce and tap,   336          1 s
                    arbiter, macro rows and output, write
                    port entries and controller, cycle by
@@ -1136,6 +1136,17 @@ the credit rule, and the other an adapter that ignores its credits on
 channel 1. A controller may hold ``chN_cmd_ready`` until the write line of
 its head command has arrived, as channel 0's does in the model.
 
+For ECO 1 (section 14) the message model gained the channel enable. Three
+further start states, with the credit-keeping adapter, disable channel 0,
+channel 1 or both. A request to a disabled channel passes the checks, a
+write claims its slots, and both are then dropped, with their slots
+discarded at the data beat. The model checks that a disabled channel's
+counts stay full, that its credits are spent only on dropped requests and
+returned only for short writes, and that a write line holds only its own
+channel's data, and it covers a dropped write and a short write to a
+disabled channel. With the enabled starts alone it reaches the state count
+of release 1.0 exactly.
+
 The arbiter model follows the RTL's registers and the write port's entry
 logic. It checks that no beat is lost, repeated or reordered, that
 chN_wr_last comes with beat 3, that a row read never replaces beats still on
@@ -1147,7 +1158,11 @@ Every check was seen to fail on a deliberately broken copy of its model, for
 example a room rule that leaves out the read in flight or allows three
 beats, a read that wins over an announced fill, and a controller that waits
 for the command before taking the line while also waiting for the line
-before taking the command.
+before taking the command. For the channel enable, a dropped write that
+claims no slots put the dropped write's data into the next write's line (the
+case of review finding E2), a read to a disabled channel that was queued
+took its credit, a short write that returned nothing broke the credit sum,
+and ports gated by the wrong channel's enable deadlocked.
 
 12.3 Decisions
 --------------------------------------------------------------------------------
@@ -1167,6 +1182,12 @@ The following had to be decided to write the models, and holds for the RTL.
   second half.
 * The macro holds its output row until its next read, as its wrapper
   specifies.
+* A disabled write's slots stay claimed under its own channel and are
+  discarded at their data beat, because that channel's write buffer is never
+  enabled. An adapter that keeps the credit rule can therefore send at most
+  6 counted requests (the queue depth) to a disabled channel between core
+  resets, since only short writes give credits back, and a DROP_DISABLED
+  count above 6 marks an adapter that broke the rule.
 
 12.4 Counterexamples
 --------------------------------------------------------------------------------
@@ -1213,6 +1234,14 @@ numbers in place of data. It leaves out resets, the far channels' timing
 (the same structure one stage later) and the gap that a header beat leaves
 every eight beats. It returns a line credit to the decoder in the cycle of
 the last beat's transfer, which is sooner than the real loop.
+
+The channel enable is fixed at the start state: the enable load, resets in
+mid-traffic and unknown inputs from a fused-off controller are left to the
+testbench, as are DROP_DISABLED's saturation and an adapter that ignores
+its credits together with a disabled channel. With three slots a flit
+cannot hold an accepted write behind the discarded slots of a disabled
+write (the later write is short), so that case rests on the testbench run
+that places writes to disabled channels between accepted writes.
 
 Neither model covers the outbound path: the lane arbiters, the repack slots
 and tags, and the packer's output buffer are left to the testbench.
@@ -1454,3 +1483,89 @@ from the schedule and the clock reports of the routed layout, and ``make
 check-schedule`` holds the first table to the schedule.
 
 .. end generated clock tables, 1.25 GHz grade
+
+14 ECO 1: channel enable
+================================================================================
+
+14.1 Change
+--------------------------------------------------------------------------------
+
+ECO 1 adds the channel enable of the interface specification, section 8, to
+both grades after their release, as a functional change of each grade's
+released routed layout (release 1.2). The RTL in ``rtl/`` stays frozen, so
+that releases 1.0 and 1.1 still build to their digests. The change is the
+patch ``eco/eco1_channel_enable.patch``, which make applies to a copy of
+``rtl/`` in ``build/eco1_src/``. ``make ECO=1`` selects the ECO for either
+grade, with the design files ``design_eco1.json`` and
+``design_1250_eco1.json``, the sign-off configurations ``cfu_eco1`` and
+``cfu_1250_eco1`` (each including its grade's locked limits unchanged), and
+the build folders ``build/eco1/`` and ``build/1250/eco1/``.
+
+The RTL change is described in run 018. CHANNEL_ENABLE sits in the register
+block and reaches the core in the configuration word, so it crosses in
+``config_data`` with CREDIT_WAIT and needs no crossing of its own. The core
+copies it only in the load that raises ``d2d_rx_ready`` after a core reset.
+The flit decoder and each read port keep a local copy, loaded every cycle
+from the core's, so the enable wires along the strip are ordinary one-cycle
+paths and no timing exception is added. In the decoder only the credit take
+reads the enables inside the acceptance loop, as an AND with the channel
+decode that arrives well ahead of the acceptance. The drop itself comes
+after the decoded-slot register, off the loop. A disabled read port holds
+``chN_rd_ready`` at 0. The command queue and write port of a disabled
+channel receive nothing, so their valid flip-flops stay 0 and block their
+ready inputs without a gate on those paths. The change adds 79 flip-flops,
+24 on clk_reg and 55 on clk_core, and no clock gate.
+
+14.2 Layout
+--------------------------------------------------------------------------------
+
+The ECO's layout starts from the grade's released final database, which the
+flow rebuilds from ``rtl/`` and holds to its release digest. Three stages
+follow it, each saving its database.
+
+=================== ==========================================================
+Stage               Work
+=================== ==========================================================
+``11_eco1_netlist`` netlist change, new flip-flops on clock leaves and chains,
+                    spare cells, legalization of the new cells only
+``12_eco1_route``   setup and hold repair with the clock tree held, global
+                    route, detailed route of the touched nets
+``13_eco1_final``   fill, final database, netlist and parasitics
+=================== ==========================================================
+
+No tool computes a functional patch, so ``scripts/eco_cones.py`` compares
+the released synthesized netlist with the patched one resynthesized by the
+same script. Each endpoint (a flip-flop or clock-gate input, an SRAM input or
+an output port) is compared by the function of its fan-in cone over the
+start points, which random patterns evaluate in both netlists. The
+endpoints whose cones differ, and the new flip-flops, take the patched
+netlist's logic. Where a net of the released database already carries a
+function that the patched logic needs, it is reused. The rest of the cone is
+copied in, and gates of the database that then drive nothing are removed.
+The released flip-flops keep their scan cells and chain connections, so
+the database stays a scan netlist (review finding E4), and the sign-off's
+equivalence check compares its final netlist with the patched RTL
+resynthesized.
+
+The new flip-flops become SDFH scan flip-flops. Each takes its clock from
+the nearest leaf net of its own clock branch in the released tree, and no
+clock buffer or gate is added, moved or resized. Each joins a chain of its
+own clock domain next to the nearest flip-flop of that domain. The 24
+clk_reg flip-flops can only join chain 19, so flip-flops are then moved
+from the start of the longest chain to the end of the shortest until the 20
+chains are within one flip-flop of each other (finding E6).
+
+Spare cells for a later metal-only change are placed in groups on a grid
+over the strip, clear of the macro halos and of the row ends beside them
+and at the core's ends, where rails run past the last M5 strap. A group
+holds a NAND2, a NOR2, two inverters, an AOI21, an AO22 (the kit has no 2:1
+mux, and the AO22 with one of the group's inverters serves as one), two
+buffers and a scan flip-flop, with a tie cell that holds every input and the
+flip-flop's clock low. The spare flip-flops are on no chain. The list of
+spare cells and their places is kept in ``doc/spare_cells_eco1.csv`` and
+``doc/spare_cells_1250_eco1.csv``, written from the layout by ``make
+spares``.
+
+Sign-off's ``[frozen]`` check compares each ECO layout with its grade's
+released final DEF. Pins, pin order, outline and the clock tree are kept,
+with only the new flip-flops excepted as new sinks of existing leaves.
