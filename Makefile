@@ -732,7 +732,7 @@ check-released-def: released-layout scripts/def_digest.py
 	python3 scripts/def_digest.py check --digest $(RELEASED_DIGESTS) --file final.def=$(RELEASED_LAYOUT_DIR)/final.def
 endif
 
-.PHONY: check-released-place check-released-def
+.PHONY: check-released-place check-released-def signoff-steps
 
 OWN_CHECKS := check-place check-floorplan xcheck scan-sim $(CLOCK_CHECKS) $(CELL_CHECKS) check-schedule \
     check-power-sources check-released-def
@@ -740,6 +740,9 @@ OWN_CHECKS := check-place check-floorplan xcheck scan-sim $(CLOCK_CHECKS) $(CELL
 # The whole chain to GDS, the sign-off command and the own checks, which all
 # run even where one fails
 signoff: final gds views
+	@$(MAKE) --no-print-directory signoff-steps
+
+signoff-steps:
 	@$(call run_steps,signoff-run $(OWN_CHECKS),keep-going)
 
 # RECORD=1 writes the run's figures to runs/signoff.csv, for later runs to

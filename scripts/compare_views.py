@@ -45,7 +45,7 @@ def read_arcs(path, corner):
 # The layout's own slack of each scene, as the final stage reports it
 def read_final_report(path):
     slacks = {}
-    pattern = re.compile(r"^final (\S+)\s+setup WNS\s+(\S+) TNS\s+\S+\s+hold WNS\s+(\S+) TNS")
+    pattern = re.compile(r"^(?:\w+_)?final (\S+)\s+setup WNS\s+(\S+) TNS\s+\S+\s+hold WNS\s+(\S+) TNS")
     try:
         with open(path) as text:
             for line in text:
