@@ -44,9 +44,15 @@ package cfu_ref_model;
   localparam logic [7:0] ADDR_FLITS_IN    = 8'h24;
   localparam logic [7:0] ADDR_FLITS_OUT   = 8'h28;
 
+  // revision 2
+  localparam logic [7:0] ADDR_CHANNEL_ENABLE = 8'h2C;
+  localparam logic [7:0] ADDR_DROP_DISABLED  = 8'h30;
+
   localparam logic [31:0] ID_VALUE            = 32'h43465501;
+  localparam logic [31:0] ID_VALUE_REVISION_2 = 32'h43465502;
   localparam logic [31:0] INFO_VALUE          = 32'h00402006;
   localparam int          CREDIT_WAIT_DEFAULT = 16;
+  localparam logic [11:0] ENABLE_DEFAULT      = 12'hFFF;
 
   localparam int REG_BLOCK_ACK_CYCLES = 4;
   localparam int CORE_ACK_CYCLES      = 12;
@@ -78,9 +84,10 @@ package cfu_ref_model;
     return 4;
   endfunction
 
-  function automatic bit is_core_register(logic [7:0] address);
+  function automatic bit is_core_register(logic [7:0] address, int revision = 1);
     logic [7:0] word;
     word = {address[7:2], 2'b00};
+    if (revision == 2 && word == ADDR_DROP_DISABLED) return 1;
     return word >= ADDR_CORE_STATUS && word <= ADDR_FLITS_OUT;
   endfunction
 
@@ -148,6 +155,10 @@ package cfu_ref_model;
     int credit_wait_min;
     int credit_wait_max;
 
+    // channel enables that the core applies, all set in revision 1
+    int                  revision;
+    logic [CHANNELS-1:0] core_enable;
+
     // unit credit counts
     int cmd_free  [CHANNELS];
     int line_free [CHANNELS];
@@ -170,6 +181,7 @@ package cfu_ref_model;
     longint drop_credit;
     longint drop_short;
     longint drop_orphan;
+    longint drop_disabled;
     longint flits_in;
     longint flits_out;
 
@@ -249,6 +261,7 @@ package cfu_ref_model;
       exact_latency   = 1;
       credit_wait_min = CREDIT_WAIT_DEFAULT;
       credit_wait_max = CREDIT_WAIT_DEFAULT;
+      revision        = 1;
       cmd_latency_max = -1;
       read_latency_max = -1;
       tx_flit_count   = 0;
@@ -278,6 +291,7 @@ package cfu_ref_model;
     // Everything held in the unit and in flight on its ports is dropped, and
     // the credits restart at their full counts without a trailer.
     function void core_reset(longint edge_number);
+      core_enable = revision == 2 ? '0 : '1;
       for (int ch = 0; ch < CHANNELS; ch++) begin
         cmd_free[ch]  = QUEUE_DEPTH;
         line_free[ch] = LINES_PER_CHANNEL;
@@ -305,6 +319,7 @@ package cfu_ref_model;
       drop_credit    = 0;
       drop_short     = 0;
       drop_orphan    = 0;
+      drop_disabled  = 0;
       flits_in       = 0;
       flits_out      = 0;
       rx_index       = 0;
@@ -462,9 +477,20 @@ package cfu_ref_model;
         slot_half[data_slots[0]]  = 0;
         slot_owner[data_slots[1]] = line;
         slot_half[data_slots[1]]  = 1;
+        // a write to a disabled channel keeps its slots, and their data goes nowhere
+        if (!core_enable[ch]) begin
+          drop_disabled++;
+          return;
+        end
         wr_expected[ch].push_back(line);
         line_free[ch]--;
         flit_writes++;
+      end
+
+      // a read to a disabled channel, past the same checks
+      if (!core_enable[ch]) begin
+        drop_disabled++;
+        return;
       end
 
       qualifies = cmd_expected[ch].size() == 0 && !channel_seen[ch];

@@ -244,6 +244,10 @@ module cfu_tb;
   flit_source    source      = null;
   cfu_scoreboard sb          = null;
 
+  // The revision comes from the ID register, read as the register block
+  // leaves its reset, and is 0 until that read ends.
+  int            revision    = 0;
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -331,6 +335,8 @@ module cfu_tb;
   int            flit_gap_max        = 0;
   int            random_writes_max   = 3;
   int            random_reads_max    = 6;
+  int            straddle_percent    = 0;
+  int            straddled_flits     = 0;
 
   initial begin
     for (int ch = 0; ch < CHANNELS; ch++) begin
@@ -370,6 +376,13 @@ module cfu_tb;
   int         written_beats    [CHANNELS];
   int         lines_written    [CHANNELS];
 
+  // fused-off controllers, and the values held by a disabled channel's ports
+  logic [CHANNELS-1:0] dead = '0;
+  longint     held_since       [CHANNELS];
+  request_t   held_cmd_data    [CHANNELS];
+  half_beat_t held_wr_data     [CHANNELS];
+  bit         held_reported    [CHANNELS];
+
   initial begin
     for (int ch = 0; ch < CHANNELS; ch++) begin
       writes_commanded[ch] = 0;
@@ -389,6 +402,8 @@ module cfu_tb;
       written_line[ch]     = '0;
       written_beats[ch]    = 0;
       lines_written[ch]    = 0;
+      held_since[ch]       = -1;
+      held_reported[ch]    = 1'b0;
     end
   end
 
@@ -403,6 +418,16 @@ module cfu_tb;
   bit     rx_running           = 1'b0;
   bit     load_checked         = 1'b1;
   longint rd_ready_rise        = -1;
+
+  // enable load and chN_rd_ready rise after each core reset release
+  logic [CHANNELS-1:0] channel_enable = ENABLE_DEFAULT;
+  bit     enables_loaded       = 1'b1;
+  longint load_edge            = -1;
+  longint rd_any_edge          = -1;
+  longint rd_all_edge          = -1;
+  bit     rd_ready_judged      = 1'b1;
+  longint enable_write_edge    = -1;
+  realtime reg_release_time    = 0.0;
 
   // ==========================================================================
   // Core clock: drive, then observe
@@ -450,8 +475,10 @@ module cfu_tb;
       wr_moved[ch]      = 0;
       rd_moved[ch]      = 0;
       written_beats[ch] = 0;
+      held_since[ch]    = -1;
     end
     sb.core_reset(edge_count);
+    source.disabled = revision == 2 ? ~channel_enable : '0;
     rx_running = 0;
   endfunction
 
@@ -464,6 +491,29 @@ module cfu_tb;
     return count;
   endfunction
 
+  function automatic int pick_channel_of(logic [CHANNELS-1:0] mask);
+    int candidates [$];
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (mask[ch] && source.can_send(1, ch)) candidates.push_back(ch);
+    if (candidates.size() == 0) return -1;
+    return candidates[rng.below(candidates.size())];
+  endfunction
+
+  // A write to a disabled channel between two accepted writes of one flit,
+  // so that the second write's slots follow the dropped write's.
+  function automatic flit straddled_flit();
+    int first;
+    int middle;
+    int last;
+    first  = pick_channel_of(~source.disabled);
+    middle = pick_channel_of(source.disabled);
+    last   = pick_channel_of(~source.disabled);
+    if (first < 0 || middle < 0 || last < 0) return null;
+    source.write_plan = '{first, middle, last};
+    straddled_flits++;
+    return source.structured(3, rng.range(0, 4));
+  endfunction
+
   function automatic void generate_flit();
     flit generated;
     generated = null;
@@ -474,7 +524,9 @@ module cfu_tb;
       GENERATE_RANDOM: begin
         // reads wait while the controllers hold many lines to return, so
         // that the backlog drains at the end of the run
-        if (rng.chance(scatter_percent))
+        if (straddle_percent > 0 && rng.chance(straddle_percent))
+          generated = straddled_flit();
+        else if (rng.chance(scatter_percent))
           generated = source.scattered(30, 30, pending_returns() > RETURN_BACKLOG ? 100 : 40, 6);
         else
           generated = source.structured(rng.range(0, random_writes_max),
@@ -522,8 +574,23 @@ module cfu_tb;
     return 0;
   endfunction
 
+  // A fused-off controller's outputs hold any value, unknown included, and
+  // change at any time.
+  function automatic void drive_dead(int ch);
+    rd_valid[ch]  = rng.chance(25) ? 1'bx : rng.chance(60);
+    rd_data[ch]   = rng.chance(25) ? {64'(rng.next()), 64'bx} : {2{rng.next()}};
+    rd_tag[ch]    = rng.chance(25) ? 8'bx : 8'(rng.next());
+    cmd_ready[ch] = rng.chance(25) ? 1'bx : rng.chance(50);
+    wr_ready[ch]  = rng.chance(25) ? 1'bx : rng.chance(50);
+  endfunction
+
   function automatic void drive_controllers();
     for (int ch = 0; ch < CHANNELS; ch++) begin
+      if (dead[ch]) begin
+        drive_dead(ch);
+        continue;
+      end
+
       // commands and lines taken at the last edge
       if (cmd_moved[ch]) begin
         if (request_opcode(cmd_moved_data[ch]) == OP_READ) begin
@@ -607,6 +674,11 @@ module cfu_tb;
       release_time         = $realtime;
       load_checked         = 0;
       rd_ready_rise        = -1;
+      enables_loaded       = 0;
+      load_edge            = -1;
+      rd_any_edge          = -1;
+      rd_all_edge          = -1;
+      rd_ready_judged      = 0;
     end
 
     // the adapter and the controllers share the core reset
@@ -619,6 +691,10 @@ module cfu_tb;
       d2d_rx_valid = 1'b0;
       d2d_tx_ready = 1'b0;
       for (int ch = 0; ch < CHANNELS; ch++) begin
+        if (dead[ch]) begin
+          drive_dead(ch);
+          continue;
+        end
         cmd_ready[ch] = 1'b0;
         wr_ready[ch]  = 1'b0;
         rd_valid[ch]  = 1'b0;
@@ -648,9 +724,104 @@ module cfu_tb;
                          when, d2d_rx_ready, d2d_tx_valid));
   endfunction
 
+  // The core takes its channel enables in the load that raises d2d_rx_ready.
+  function automatic void load_enables();
+    if (enables_loaded || !d2d_rx_ready) return;
+    enables_loaded = 1;
+    load_edge      = edge_count;
+    if (revision == 2 && release_edge >= 0 && enable_write_edge >= release_edge)
+      sb.error("CHANNEL_ENABLE was written between the core reset release and the load, so the bench cannot tell the enables");
+    sb.core_enable  = revision == 2 ? channel_enable : '1;
+    source.disabled = ~sb.core_enable;
+  endfunction
+
+  // chN_rd_ready rises within three cycles of the release in revision 1, and
+  // with d2d_rx_ready in revision 2. The ID read at power-on may end after
+  // either, so the edges are kept until the revision is known.
+  function automatic void track_rd_ready();
+    logic [CHANNELS-1:0] high;
+    logic [CHANNELS-1:0] expected;
+    if (release_edge < 0 || rd_ready_judged) return;
+    for (int ch = 0; ch < CHANNELS; ch++) high[ch] = rd_ready[ch];
+    expected = revision == 2 ? sb.core_enable : '1;
+    if (rd_any_edge < 0 && high != 0) rd_any_edge = edge_count;
+    if (rd_all_edge < 0 && (high & expected) == expected && (revision != 2 || enables_loaded)) rd_all_edge = edge_count;
+
+    if (revision == 1) begin
+      if (rd_all_edge >= 0) begin
+        rd_ready_judged = 1;
+        rd_ready_rise   = rd_all_edge - release_edge - 1;
+        if (rd_ready_rise > 4 || (test_name == "core_reset" && rd_ready_rise > 2))
+          sb.error($sformatf("chN_rd_ready rose %0d cycles after the core reset release, the specification gives three at most",
+                             rd_ready_rise));
+      end else if (edge_count - release_edge > 8) begin
+        rd_ready_judged = 1;
+        rd_ready_rise   = 99;
+        sb.error("chN_rd_ready did not rise after the core reset release");
+      end
+    end else if (revision == 2 && enables_loaded) begin
+      if (rd_any_edge >= 0 && rd_any_edge < load_edge) begin
+        rd_ready_judged = 1;
+        sb.error($sformatf("a chN_rd_ready rose at edge %0d, %0d cycles before d2d_rx_ready and the enable load",
+                           rd_any_edge, load_edge - rd_any_edge));
+      end else if (rd_all_edge >= 0) begin
+        rd_ready_judged = 1;
+        rd_ready_rise   = rd_all_edge - release_edge - 1;
+        if (rd_all_edge - load_edge > 4)
+          sb.error($sformatf("the enabled channels' chN_rd_ready rose %0d cycles after d2d_rx_ready, the specification gives 4 at most",
+                             rd_all_edge - load_edge));
+      end else if (edge_count - load_edge > 8) begin
+        rd_ready_judged = 1;
+        rd_ready_rise   = 99;
+        sb.error("the enabled channels' chN_rd_ready did not rise after d2d_rx_ready");
+      end
+    end
+  endfunction
+
+  // A disabled channel holds its valid and ready outputs at 0 and its data
+  // outputs still, whatever its controller drives.
+  function automatic void check_disabled_ports();
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      if (sb.core_enable[ch]) begin
+        held_since[ch] = -1;
+        continue;
+      end
+      if (cmd_valid[ch] !== 1'b0 || wr_valid[ch] !== 1'b0 || rd_ready[ch] !== 1'b0)
+        sb.error($sformatf("disabled channel %0d has cmd_valid %0b, wr_valid %0b, rd_ready %0b",
+                           ch, cmd_valid[ch], wr_valid[ch], rd_ready[ch]));
+      if (held_since[ch] < 0) begin
+        held_since[ch]    = edge_count;
+        held_cmd_data[ch] = cmd_data[ch];
+        held_wr_data[ch]  = wr_data[ch];
+      end else if (!held_reported[ch] && (cmd_data[ch] !== held_cmd_data[ch] || wr_data[ch] !== held_wr_data[ch])) begin
+        held_reported[ch] = 1;
+        sb.error($sformatf("the data outputs of disabled channel %0d changed at edge %0d, held since edge %0d",
+                           ch, edge_count, held_since[ch]));
+      end
+    end
+  endfunction
+
+  // A digest of the ports, so that runs on the two revisions can be
+  // compared cycle by cycle. chN_rd_ready is left out, because its rise
+  // after a core reset differs, and the read beats taken stand for it.
+  logic [63:0] port_digest = 64'hCBF29CE484222325;
+
+  function automatic void fold(logic [63:0] value);
+    port_digest = (port_digest ^ value) * 64'h100000001B3;
+  endfunction
+
+  function automatic void fold_ports();
+    fold({62'(edge_count), d2d_rx_ready, d2d_tx_valid});
+    for (int i = 0; i < 4; i++) fold(d2d_tx_data[64 * i +: 64]);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      fold({cmd_valid[ch], wr_valid[ch], wr_last[ch], rd_valid[ch] && rd_ready[ch], 12'(ch), cmd_data[ch]});
+      fold(wr_data[ch][63:0]);
+      fold(wr_data[ch][127:64]);
+    end
+  endfunction
+
   function automatic void observe_edge();
     logic [CHANNELS-1:0] rd_mask;
-    bit                  all_rd_ready;
     string               fault;
 
     rd_mask  = '0;
@@ -661,11 +832,13 @@ module cfu_tb;
       rd_moved[ch]  = 0;
     end
     sb.begin_edge(edge_count);
+    fold_ports();
 
     if (!rst_core_n) begin
       // Flip-flops clear at the first rising edge inside a reset. The reset
       // at the start of the run gets two more, for its synchronizer.
       if (edge_count > reset_assert_edge) check_outputs_low("core reset");
+      if (revision == 2 && edge_count > reset_assert_edge) check_disabled_ports();
       sb.end_edge(edge_count, 1'b0, '0);
       return;
     end
@@ -674,19 +847,9 @@ module cfu_tb;
     if (release_edge >= 0 && edge_count <= release_edge + 1)
       check_outputs_low($sformatf("edge %0d after the core reset release", edge_count - release_edge),
                         edge_count == release_edge);
-    all_rd_ready = 1;
-    for (int ch = 0; ch < CHANNELS; ch++) all_rd_ready = all_rd_ready && rd_ready[ch];
-    if (release_edge >= 0 && rd_ready_rise < 0) begin
-      if (all_rd_ready) begin
-        rd_ready_rise = edge_count - release_edge - 1;
-        if (rd_ready_rise > 4 || (test_name == "core_reset" && rd_ready_rise > 2))
-          sb.error($sformatf("chN_rd_ready rose %0d cycles after the core reset release, the specification gives three at most",
-                             rd_ready_rise));
-      end else if (edge_count - release_edge > 8) begin
-        sb.error("chN_rd_ready did not rise after the core reset release");
-        rd_ready_rise = 99;
-      end
-    end
+    load_enables();
+    track_rd_ready();
+    if (revision == 2) check_disabled_ports();
 
     // channel outputs first, so that a transfer frees its credit before a
     // request arriving at the same edge is checked
@@ -739,9 +902,12 @@ module cfu_tb;
     if (d2d_rx_ready && !rx_running) begin
       rx_running = 1;
       if (!load_checked) begin
+        realtime start;
         load_checked = 1;
+        // a core released ahead of the register block waits for its release
+        start = release_time > reg_release_time ? release_time : reg_release_time;
         $display("d2d_rx_ready rose %0.1f ns after the core reset release", $realtime - core_period / 2.0 - release_time);
-        if ($realtime - core_period / 2.0 - release_time > CONFIG_LOAD_CYCLES * 20.0 + 2.0 * core_period)
+        if ($realtime - core_period / 2.0 - start > CONFIG_LOAD_CYCLES * 20.0 + 2.0 * core_period)
           sb.error($sformatf("d2d_rx_ready rose %0.1f ns after the core reset release",
                              $realtime - core_period / 2.0 - release_time));
       end
@@ -776,6 +942,7 @@ module cfu_tb;
   bit             snapshot_running    = 1'b0;
   int             snapshot_resets     = 0;
   bit             snapshot_in_reset   = 1'b1;
+  logic [CHANNELS-1:0] snapshot_enable = '0;
 
   initial for (int i = 0; i < SNAPSHOT_COUNTERS; i++) snapshot[i] = 0;
 
@@ -784,6 +951,7 @@ module cfu_tb;
   realtime        reset_begin_time    = -1.0;
   longint         reset_counts [SNAPSHOT_COUNTERS];
   bit             reset_running       = 1'b0;
+  logic [CHANNELS-1:0] reset_enable   = '0;
   realtime        reg_rise_time [3]   = '{-1.0, -1.0, -1.0};
 
   always @(posedge clk_reg) begin
@@ -801,7 +969,9 @@ module cfu_tb;
       reset_counts[3]  = sb.drop_orphan;
       reset_counts[4]  = sb.flits_in;
       reset_counts[5]  = sb.flits_out;
+      reset_counts[6]  = sb.drop_disabled;
       reset_running    = rx_running;
+      reset_enable     = sb.core_enable;
       @(posedge clk_core);
       reset_begin_time = $realtime;
     end
@@ -821,9 +991,11 @@ module cfu_tb;
     snapshot[3]       = sb.drop_orphan;
     snapshot[4]       = sb.flits_in;
     snapshot[5]       = sb.flits_out;
+    snapshot[6]       = sb.drop_disabled;
     snapshot_running  = rx_running;
     snapshot_resets   = core_resets;
     snapshot_in_reset = !rst_core_n;
+    snapshot_enable   = sb.core_enable;
   endfunction
 
   // The core takes a new CREDIT_WAIT within 16 register cycles, so until
@@ -841,7 +1013,7 @@ module cfu_tb;
   function automatic int reset_phase(register_access access);
     realtime border;
     realtime begin_time;
-    if (access.write || !is_core_register(access.address) || !access.running_low) return RESET_NONE;
+    if (access.write || !is_core_register(access.address, revision) || !access.running_low) return RESET_NONE;
     if (access.resets_high - access.resets_low != 1) return RESET_NONE;
     begin_time = reset_begin_time < reset_fall_time ? $realtime : reset_begin_time;
     border     = reg_rise_time[2];
@@ -878,13 +1050,50 @@ module cfu_tb;
     end
   endfunction
 
+  // The first ID read, at power-on, tells the revision.
+  function automatic void check_id(logic [31:0] value);
+    if (revision == 0) begin
+      if (value === ID_VALUE) revision = 1;
+      if (value === ID_VALUE_REVISION_2) revision = 2;
+      if (revision == 0) begin
+        sb.error($sformatf("ID reads %h, which is neither revision", value));
+        return;
+      end
+      $display("ID reads %h, revision %0d", value, revision);
+      sb.revision = revision;
+      if (revision == 2 && !enables_loaded) sb.core_enable = '0;
+    end
+    if (value !== (revision == 2 ? ID_VALUE_REVISION_2 : ID_VALUE))
+      sb.error($sformatf("ID reads %h", value));
+  endfunction
+
+  // CORE_STATUS bits 19:8 follow the core's enables, which change only at a
+  // core reset and at the load after it.
+  function automatic void check_status_enables(register_access access, bit reset_met);
+    logic [CHANNELS-1:0] value;
+    value = access.rdata[19:8];
+    if (access.reset_phase == RESET_LATE) begin
+      if (value !== reset_enable)
+        sb.error($sformatf("CORE_STATUS shows enables %h after a core reset late in the read, the core used %h before it",
+                           value, reset_enable));
+    end else if (!reset_met && access.running_low == access.running_high) begin
+      if (value !== (access.running_low ? access.enable_low : '0))
+        sb.error($sformatf("CORE_STATUS shows enables %h, expected %h", value,
+                           access.running_low ? access.enable_low : '0));
+    end else if (value !== 0 && value !== access.enable_low && value !== access.enable_high && value !== reset_enable) begin
+      sb.error($sformatf("CORE_STATUS shows enables %h across a core reset, the core used %h, then %h", value,
+                         access.enable_low, access.enable_high));
+    end
+  endfunction
+
   function automatic void check_access(register_access access);
     logic [7:0] word;
     int         limit;
     bit         reset_met;
     word      = {access.address[7:2], 2'b00};
     reset_met = access.resets_low != access.resets_high || access.in_reset_low || access.in_reset_high;
-    limit     = word <= ADDR_CREDIT_WAIT ? REG_BLOCK_ACK_CYCLES : CORE_ACK_CYCLES;
+    limit     = word <= ADDR_CREDIT_WAIT || (revision == 2 && word == ADDR_CHANNEL_ENABLE) ?
+                REG_BLOCK_ACK_CYCLES : CORE_ACK_CYCLES;
     access.reset_phase = reset_phase(access);
     if (access.cycles > limit)
       sb.error($sformatf("register %s of %h took %0d cycles, the limit is %0d",
@@ -895,6 +1104,10 @@ module cfu_tb;
         sb.error($sformatf("reg_rdata is %h after a write", access.rdata));
       if (word == ADDR_SCRATCH) scratch_value = access.wdata;
       if (word == ADDR_CREDIT_WAIT) new_credit_wait(access.wdata[7:0], reg_edge + CONFIG_LOAD_CYCLES + 1);
+      if (revision == 2 && word == ADDR_CHANNEL_ENABLE) begin
+        channel_enable    = access.wdata[CHANNELS-1:0];
+        enable_write_edge = edge_count;
+      end
       return;
     end
 
@@ -902,14 +1115,14 @@ module cfu_tb;
       sb.error($sformatf("core register %h reads %h after a core reset early in the read", access.address, access.rdata));
 
     case (word)
-      ADDR_ID:          if (access.rdata !== ID_VALUE) sb.error($sformatf("ID reads %h", access.rdata));
+      ADDR_ID:          check_id(access.rdata);
       ADDR_INFO:        if (access.rdata !== INFO_VALUE) sb.error($sformatf("INFO reads %h", access.rdata));
       ADDR_SCRATCH:     if (access.rdata !== scratch_value)
                           sb.error($sformatf("SCRATCH reads %h, expected %h", access.rdata, scratch_value));
       ADDR_CREDIT_WAIT: if (access.rdata !== {24'h0, credit_wait_value})
                           sb.error($sformatf("CREDIT_WAIT reads %h, expected %h", access.rdata, credit_wait_value));
       ADDR_CORE_STATUS: begin
-        if (access.rdata[31:1] != 0)
+        if ((revision == 2 ? {access.rdata[31:20], access.rdata[7:1]} : access.rdata[31:1]) != 0)
           sb.error($sformatf("CORE_STATUS reads %h", access.rdata));
         else if (access.reset_phase == RESET_LATE && access.rdata[0] !== reset_running)
           sb.error($sformatf("CORE_STATUS reads %0d after a core reset late in the read, the core running state before it was %0d",
@@ -918,7 +1131,15 @@ module cfu_tb;
           sb.error($sformatf("CORE_STATUS reads %0d while the core running state was %0d", access.rdata[0], access.running_low));
         else if (access.in_reset_low && access.in_reset_high && access.rdata[0] !== 1'b0)
           sb.error("CORE_STATUS reads 1 during a core reset");
+        if (revision == 2) check_status_enables(access, reset_met);
       end
+      ADDR_CHANNEL_ENABLE: if (revision == 2 && access.rdata !== 32'(channel_enable))
+                             sb.error($sformatf("CHANNEL_ENABLE reads %h, expected %h", access.rdata, channel_enable));
+                           else if (revision != 2 && access.rdata !== 32'h0)
+                             sb.error($sformatf("unmapped address %h reads %h", access.address, access.rdata));
+      ADDR_DROP_DISABLED: if (revision == 2) check_counter(access, 6, 1);
+                          else if (access.rdata !== 32'h0)
+                            sb.error($sformatf("unmapped address %h reads %h", access.address, access.rdata));
       ADDR_DROP_FORMAT: check_counter(access, 0, 1);
       ADDR_DROP_CREDIT: check_counter(access, 1, 1);
       ADDR_DROP_SHORT:  check_counter(access, 2, 1);
@@ -929,7 +1150,7 @@ module cfu_tb;
                           sb.error($sformatf("unmapped address %h reads %h", access.address, access.rdata));
     endcase
 
-    if (is_core_register(access.address) && access.in_reset_low && access.in_reset_high && access.rdata !== 32'h0)
+    if (is_core_register(access.address, revision) && access.in_reset_low && access.in_reset_high && access.rdata !== 32'h0)
       sb.error($sformatf("core register %h reads %h during a core reset", access.address, access.rdata));
   endfunction
 
@@ -948,8 +1169,9 @@ module cfu_tb;
           reg_current.done      = 1;
           reg_current           = null;
         end
-        reg_state     = REG_IDLE;
-        scratch_value = '0;
+        reg_state      = REG_IDLE;
+        scratch_value  = '0;
+        channel_enable = ENABLE_DEFAULT;
         new_credit_wait(8'(CREDIT_WAIT_DEFAULT), -1);
       end else if (reg_ack && reg_edge > reg_reset_edge) begin
         sb.error("reg_ack is 1 during the register reset");
@@ -961,6 +1183,7 @@ module cfu_tb;
     if (reg_in_reset) begin
       reg_in_reset     = 0;
       reg_release_edge = reg_edge;
+      reg_release_time = $realtime;
       settle_edge      = reg_edge + CONFIG_LOAD_CYCLES + 4;
     end
     if (reg_edge <= reg_release_edge + 1 && reg_ack)
@@ -989,6 +1212,8 @@ module cfu_tb;
           reg_current.high[3]       = sb.drop_orphan;
           reg_current.high[4]       = sb.flits_in;
           reg_current.high[5]       = sb.flits_out;
+          reg_current.high[6]       = sb.drop_disabled;
+          reg_current.enable_high   = sb.core_enable;
           check_access(reg_current);
           if (reg_current.hold > 0) begin
             reg_state = REG_HOLD;
@@ -1034,6 +1259,7 @@ module cfu_tb;
       reg_current.running_low   = snapshot_running;
       reg_current.resets_low    = snapshot_resets;
       reg_current.in_reset_low  = snapshot_in_reset;
+      reg_current.enable_low    = snapshot_enable;
       reg_req                   = 1'b1;
       reg_write                 = reg_current.write;
       reg_addr                  = reg_current.address;
@@ -1077,9 +1303,16 @@ module cfu_tb;
     data = access.rdata;
   endtask
 
-  task automatic read_all_registers();
+  function automatic int last_register();
+    return revision == 2 ? ADDR_DROP_DISABLED : ADDR_FLITS_OUT;
+  endfunction
+
+  // With all set, the registers of revision 2 are read too. The bound is
+  // taken at each step, since the first read may wait for the ID read.
+  task automatic read_all_registers(bit all = 1'b0);
     logic [31:0] data;
-    for (int address = 0; address <= 'h28; address += 4) read_register(8'(address), data);
+    for (int address = 0; address <= (all ? last_register() : ADDR_FLITS_OUT); address += 4)
+      read_register(8'(address), data);
   endtask
 
   task automatic send(flit item);
@@ -1142,12 +1375,28 @@ module cfu_tb;
     wait_quiet(3000 + 4 * int'(credit_wait_value), what);
   endtask
 
+  // The ID is read from the first register cycle after the release, and
+  // the run goes on without waiting for it, since any later access queues
+  // behind it. With +enable, CHANNEL_ENABLE is written before the core
+  // leaves its reset.
   task automatic reset_all();
+    register_access id_read;
+    logic [31:0]    enables;
+    bit             enables_given;
+    enables_given = $value$plusargs("enable=%h", enables);
+    if (enables_given) dead = ~enables[CHANNELS-1:0];
     rst_core_n = 1'b0;
     rst_reg_n  = 1'b0;
+    id_read    = new(1'b0, ADDR_ID, '0);
+    register_start(id_read);
     repeat (4) @(posedge clk_reg);
     reg_release_request = 1;
     @(posedge clk_reg);
+    if (enables_given) begin
+      register_wait(id_read);
+      if (revision == 2) write_register(ADDR_CHANNEL_ENABLE, enables);
+      else sb.error("+enable needs revision 2");
+    end
     core_release_request = 1;
     while (!rx_running && $realtime < 2000.0) @(posedge clk_core);
     if (!rx_running) sb.error("d2d_rx_ready never rose after reset");
@@ -1475,8 +1724,8 @@ module cfu_tb;
     core_release_request = 1;
     register_wait(after);
     while (!rx_running) @(posedge clk_core);
-    $display("chN_rd_ready rose %0d cycles after the release", rd_ready_rise);
     wait_edges(600);
+    $display("chN_rd_ready rose %0d cycles after the release", rd_ready_rise);
 
     // exactly 6 command credits after the reset
     drain("after the core reset");
@@ -2006,7 +2255,7 @@ module cfu_tb;
     int          offset;
 
     // defaults
-    read_all_registers();
+    read_all_registers(1);
     for (int address = 'h01; address <= 'h03; address++) read_register(8'(address), data);
 
     // read-write registers
@@ -2022,11 +2271,12 @@ module cfu_tb;
     read_register(ADDR_CREDIT_WAIT, data);
 
     // read-only registers ignore writes
-    for (int address = 'h00; address <= 'h28; address += 4) begin
+    for (int address = 'h00; address <= last_register(); address += 4) begin
       if (address == ADDR_SCRATCH || address == ADDR_CREDIT_WAIT) continue;
+      if (revision == 2 && address == ADDR_CHANNEL_ENABLE) continue;
       write_register(8'(address), 32'hFFFF_FFFF);
     end
-    read_all_registers();
+    read_all_registers(1);
 
     // unmapped addresses
     write_register(8'h2C, 32'hFFFF_FFFF);
@@ -2035,7 +2285,7 @@ module cfu_tb;
     read_register(8'h83, data);
     write_register(8'hFC, 32'h5555_5555);
     read_register(8'hFC, data);
-    read_all_registers();
+    read_all_registers(1);
 
     // CREDIT_WAIT sets when credits alone start a flit
     offset = -1;
@@ -2051,7 +2301,7 @@ module cfu_tb;
     generator       = GENERATE_RANDOM;
     wait_edges(400);
     drain("after the register traffic");
-    read_all_registers();
+    read_all_registers(1);
   endtask
 
   task automatic test_repack_full();
@@ -2096,6 +2346,383 @@ module cfu_tb;
   endtask
 
   // ==========================================================================
+  // Channel enable tests (revision 2)
+  // ==========================================================================
+
+  task automatic require_revision_2();
+    while (revision == 0) @(posedge clk_reg);
+    if (revision != 2) begin
+      sb.error($sformatf("test %s needs revision 2, the unit is revision %0d", test_name, revision));
+      finish_run();
+    end
+  endtask
+
+  function automatic logic [CHANNELS-1:0] given_enables();
+    logic [31:0] enables;
+    if (!$value$plusargs("enable=%h", enables)) return ENABLE_DEFAULT;
+    return enables[CHANNELS-1:0];
+  endfunction
+
+  task automatic expect_enables(logic [CHANNELS-1:0] enables, string what);
+    logic [31:0] data;
+    read_register(ADDR_CORE_STATUS, data);
+    $display("%s: CORE_STATUS reads %h", what, data);
+    if (data !== {12'h0, enables, 8'h01})
+      sb.error($sformatf("%s: CORE_STATUS reads %h, expected enables %h with the core running", what, data, enables));
+  endtask
+
+  task automatic channel_traffic();
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      cmd_policy[ch] = READY_RANDOM;
+      wr_policy[ch]  = READY_RANDOM;
+    end
+    cmd_ready_percent = 80;
+    wr_ready_percent  = 75;
+    tx_policy         = READY_RANDOM;
+    tx_ready_percent  = 90;
+    tx_burst_percent  = 1;
+    read_delay_min    = 0;
+    read_delay_max    = 16;
+    read_gap_percent  = 15;
+    scatter_percent   = 25;
+    straddle_percent  = 25;
+    beat_gap_percent  = 5;
+    flit_gap_max      = 4;
+    random_reads_max  = 8;
+    generator         = GENERATE_RANDOM;
+  endtask
+
+  // Core register reads and CREDIT_WAIT writes, whose loads must leave the
+  // enables alone.
+  task automatic enable_register_traffic(int cycles);
+    longint      finish;
+    logic [31:0] data;
+    finish = edge_count + cycles;
+    while (edge_count < finish) begin
+      case (rng.below(4))
+        0:       write_register(ADDR_CREDIT_WAIT, 32'(rng.range(0, 48)));
+        1:       read_register(ADDR_CORE_STATUS, data);
+        2:       read_register(ADDR_DROP_DISABLED, data);
+        default: read_register(8'(ADDR_CORE_STATUS + 4 * rng.below(8)), data);
+      endcase
+    end
+  endtask
+
+  // A core reset alone in mid-traffic, released with a CORE_STATUS read and
+  // an inbound beat waiting. The controllers that the new enables leave out
+  // are fused off from the reset on.
+  task automatic enable_core_reset(logic [CHANNELS-1:0] enables);
+    register_access after;
+    int             waited;
+    if (channel_enable !== enables)
+      sb.error($sformatf("CHANNEL_ENABLE holds %h ahead of a core reset for %h", channel_enable, enables));
+    @(posedge clk_core);
+    #0.2;
+    rst_core_n = 1'b0;
+    core_resets++;
+    dead = ~enables;
+    $display("core reset at %0.3f ns for enables %h, %0d flits in", $realtime, enables, sb.flits_in);
+    repeat (rng.range(2, 5)) @(posedge clk_reg);
+
+    after = new(1'b0, ADDR_CORE_STATUS, '0);
+    @(posedge clk_reg);
+    #9.0;
+    register_start(after);
+    core_release_request = 1;
+    register_wait(after);
+    waited = 0;
+    while (!rd_ready_judged && waited < CONFIG_LOAD_CYCLES + 4) begin
+      @(posedge clk_reg);
+      waited++;
+    end
+    if (!rx_running) sb.error("d2d_rx_ready did not rise after the core reset");
+    $display("d2d_rx_ready rose %0d cycles after the release, chN_rd_ready %0d cycles after it",
+             load_edge - release_edge, rd_ready_rise + release_edge + 1 - load_edge);
+  endtask
+
+  // The middle write is to a disabled channel and keeps its two data slots,
+  // so the last write owns the two after them.
+  task automatic straddle_case(int first, int middle, int last, bit in_slot);
+    flit      item;
+    request_t value;
+    item  = source.blank();
+    value = source.request(OP_WRITE, first);
+    item.put(0, 0, value);
+    source.take(value);
+    item.put(in_slot ? 1 : 0, 1, source.request(OP_WRITE, middle));
+    value = source.request(OP_WRITE, last);
+    item.put(in_slot ? 1 : 0, 2, value);
+    source.take(value);
+    for (int slot = 1 + in_slot; slot <= 6 + in_slot; slot++) item.mark_data(slot, rng.beat());
+    send_expect_line(item, last, 5 + in_slot, 6 + in_slot, "write after one to a disabled channel");
+  endtask
+
+  // Random traffic to all 12 channels with some disabled, their controllers
+  // fused off.
+  task automatic test_disabled();
+    logic [CHANNELS-1:0] enables;
+    int                  cycles;
+    int                  first;
+    int                  middle;
+    int                  last;
+    require_revision_2();
+    if (!$value$plusargs("cycles=%d", cycles)) cycles = 5000;
+    enables = given_enables();
+    expect_enables(enables, "after power-on");
+
+    // dropped writes between accepted ones, in the header and in a slot
+    first  = pick_channel_of(enables);
+    middle = pick_channel_of(~enables);
+    last   = pick_channel_of(enables & ~(CHANNELS'(1) << first));
+    straddle_case(first, middle, last, 0);
+    straddle_case(last, middle, first, 1);
+    wait_edges(20);
+    expect_register(ADDR_DROP_DISABLED, 2, "two writes to a disabled channel");
+    expect_register(ADDR_DROP_ORPHAN, 0, "two writes to a disabled channel");
+
+    // more requests to one disabled channel than it has credits
+    send(source.structured(0, 23, middle));
+    wait_edges(20);
+    expect_register(ADDR_DROP_DISABLED, 25, "a flit of 23 requests to a disabled channel");
+    expect_register(ADDR_DROP_CREDIT, 0, "a flit of 23 requests to a disabled channel");
+
+    channel_traffic();
+    enable_register_traffic(cycles);
+    drain("after the traffic with disabled channels");
+    $display("%0d requests dropped for disabled channels, %0d flits with a disabled write between accepted writes",
+             sb.drop_disabled, straddled_flits);
+    if (sb.drop_disabled < 200 || straddled_flits < 40)
+      sb.error("too few requests to disabled channels");
+    read_all_registers(1);
+  endtask
+
+  // A write to CHANNEL_ENABLE in mid-traffic changes nothing until the next
+  // core reset, nor do the loads that later writes send.
+  task automatic test_enable_write();
+    logic [CHANNELS-1:0] enables;
+    logic [CHANNELS-1:0] next;
+    logic [31:0]         data;
+    require_revision_2();
+    enables = given_enables();
+    next    = 12'hBEF;
+    expect_enables(enables, "after power-on");
+    channel_traffic();
+    enable_register_traffic(1500);
+
+    write_register(ADDR_CHANNEL_ENABLE, {20'hFFFFF, next});
+    read_register(ADDR_CHANNEL_ENABLE, data);
+    expect_enables(enables, "after the write");
+    enable_register_traffic(1500);
+    write_register(ADDR_CREDIT_WAIT, 32'd24);
+    repeat (CONFIG_LOAD_CYCLES + 2) @(posedge clk_reg);
+    expect_enables(enables, "after a later load");
+
+    enable_core_reset(next);
+    expect_enables(next, "after the core reset");
+    enable_register_traffic(1500);
+    drain("after the new enables");
+    read_all_registers(1);
+  endtask
+
+  // Core resets alone in mid-traffic that change the enables, with fused-off
+  // controllers offering beats from the reset on.
+  task automatic test_enable_reset();
+    logic [CHANNELS-1:0] next;
+    require_revision_2();
+    expect_enables(ENABLE_DEFAULT, "after power-on");
+    channel_traffic();
+    read_gap_percent = 5;
+    random_reads_max = 12;
+    enable_register_traffic(1200);
+
+    next = 12'h7B7;
+    write_register(ADDR_CHANNEL_ENABLE, 32'(next));
+    enable_register_traffic(300);
+    enable_core_reset(next);
+    expect_enables(next, "after the first core reset");
+    enable_register_traffic(1200);
+
+    // the same enables again, after short resets
+    for (int i = 0; i < 3; i++) begin
+      wait_edges(rng.range(80, 240));
+      short_core_reset(rng.range(1, 4));
+    end
+    expect_enables(next, "after the short core resets");
+    enable_register_traffic(600);
+
+    next = 12'hFDF;
+    write_register(ADDR_CHANNEL_ENABLE, 32'(next));
+    enable_core_reset(next);
+    expect_enables(next, "after the second core reset");
+    enable_register_traffic(1200);
+    drain("after the core resets");
+    read_all_registers(1);
+  endtask
+
+  // A register reset alone returns CHANNEL_ENABLE to its reset value while
+  // the core keeps its enables and DROP_DISABLED.
+  task automatic test_enable_reg_reset();
+    logic [CHANNELS-1:0] enables;
+    register_access      abandoned;
+    register_access      first;
+    logic [31:0]         data;
+    require_revision_2();
+    enables = given_enables();
+    channel_traffic();
+    enable_register_traffic(1500);
+
+    abandoned = new(1'b1, ADDR_CHANNEL_ENABLE, 32'h0000_0123);
+    register_start(abandoned);
+    while (!reg_req) @(posedge clk_reg);
+    @(posedge clk_reg);
+    #3.0;
+    rst_reg_n = 1'b0;
+    repeat (3) @(posedge clk_reg);
+    first = new(1'b0, ADDR_CHANNEL_ENABLE, '0);
+    register_start(first);
+    reg_release_request = 1;
+    register_wait(first);
+    $display("CHANNEL_ENABLE reads %h in the first cycle after the register reset", first.rdata);
+    read_register(ADDR_DROP_DISABLED, data);
+    repeat (CONFIG_LOAD_CYCLES + 8) @(posedge clk_reg);
+    expect_enables(enables, "after the register reset");
+    enable_register_traffic(1500);
+
+    write_register(ADDR_CHANNEL_ENABLE, 32'(enables));
+    enable_core_reset(enables);
+    expect_enables(enables, "after the core reset");
+    enable_register_traffic(1000);
+    drain("after the register reset");
+    read_all_registers(1);
+  endtask
+
+  // Both resets together with the core released first: the core waits for
+  // the register block, takes 0xFFF and must be reset again. The other order
+  // is the power-on of reset_all with +enable.
+  task automatic test_power_on();
+    logic [CHANNELS-1:0] enables;
+    register_access      first;
+    int                  waited;
+    require_revision_2();
+    enables = given_enables();
+    expect_enables(enables, "with the register block released first");
+    channel_traffic();
+    enable_register_traffic(1000);
+    drain("before the second power-on");
+
+    rst_core_n = 1'b0;
+    rst_reg_n  = 1'b0;
+    core_resets++;
+    dead = '0;
+    repeat (4) @(posedge clk_reg);
+    core_release_request = 1;
+    waited = 0;
+    while (waited < 24) begin
+      @(posedge clk_reg);
+      if (rx_running) sb.error("d2d_rx_ready rose while the register block was in reset");
+      waited++;
+    end
+    first = new(1'b0, ADDR_CORE_STATUS, '0);
+    register_start(first);
+    reg_release_request = 1;
+    register_wait(first);
+    while (!rd_ready_judged && waited < 24 + CONFIG_LOAD_CYCLES + 4) begin
+      @(posedge clk_reg);
+      waited++;
+    end
+    if (!rx_running) sb.error("d2d_rx_ready did not rise after the register block's release");
+    expect_enables(ENABLE_DEFAULT, "with the core released first");
+
+    // every channel works until the core is reset again
+    sparse_traffic(20);
+    write_register(ADDR_CHANNEL_ENABLE, 32'(enables));
+    expect_enables(ENABLE_DEFAULT, "after CHANNEL_ENABLE is written");
+    channel_traffic();
+    enable_register_traffic(300);
+    enable_core_reset(enables);
+    expect_enables(enables, "after the core is reset again");
+    enable_register_traffic(1000);
+    drain("after the second power-on");
+    read_all_registers(1);
+  endtask
+
+  // CHANNEL_ENABLE and CORE_STATUS readback, every enable bit both ways.
+  task automatic test_enable_registers();
+    logic [31:0]         data;
+    logic [CHANNELS-1:0] patterns [3];
+    register_access      during;
+    require_revision_2();
+    read_all_registers(1);
+    expect_enables(ENABLE_DEFAULT, "after power-on");
+
+    for (int bit_index = 0; bit_index < CHANNELS; bit_index++) begin
+      write_register(ADDR_CHANNEL_ENABLE, ~(32'h1 << bit_index));
+      read_register(ADDR_CHANNEL_ENABLE, data);
+      write_register(ADDR_CHANNEL_ENABLE, 32'h1 << bit_index);
+      read_register(ADDR_CHANNEL_ENABLE, data);
+    end
+    write_register(ADDR_CHANNEL_ENABLE, 32'hFFFF_F000);
+    read_register(ADDR_CHANNEL_ENABLE, data);
+    write_register(ADDR_DROP_DISABLED, 32'hFFFF_FFFF);
+    write_register(ADDR_CORE_STATUS, 32'hFFFF_FFFF);
+    write_register(ADDR_CREDIT_WAIT, 32'd20);
+    repeat (CONFIG_LOAD_CYCLES + 2) @(posedge clk_reg);
+    read_all_registers(1);
+    expect_enables(ENABLE_DEFAULT, "after the register writes");
+
+    patterns = '{12'hA5C, 12'h5A3, ENABLE_DEFAULT};
+    channel_traffic();
+    foreach (patterns[i]) begin
+      write_register(ADDR_CHANNEL_ENABLE, 32'(patterns[i]));
+      enable_register_traffic(400);
+      enable_core_reset(patterns[i]);
+      expect_enables(patterns[i], "after the core reset");
+      enable_register_traffic(600);
+    end
+
+    // core registers read 0 in a core reset
+    @(posedge clk_core);
+    #0.2;
+    rst_core_n = 1'b0;
+    core_resets++;
+    repeat (3) @(posedge clk_reg);
+    during = new(1'b0, ADDR_CORE_STATUS, '0);
+    register_start(during);
+    register_wait(during);
+    read_register(ADDR_DROP_DISABLED, data);
+    core_release_request = 1;
+    while (!rx_running) @(posedge clk_core);
+    expect_enables(ENABLE_DEFAULT, "after a core reset with the default enables");
+    drain("after the register checks");
+    read_all_registers(1);
+  endtask
+
+  // Every channel disabled: nothing reaches a channel port, and
+  // DROP_DISABLED saturates.
+  task automatic test_all_disabled();
+    flit item;
+    require_revision_2();
+    expect_enables('0, "after power-on");
+    channel_traffic();
+    straddle_percent = 0;
+    scatter_percent  = 50;
+    enable_register_traffic(3000);
+    drain("after the traffic to disabled channels");
+    if (sb.all_lines.size() != 0) sb.error("a read line was taken with every channel disabled");
+    foreach (lines_written[ch])
+      if (lines_written[ch] != 0) sb.error($sformatf("channel %0d wrote a line while disabled", ch));
+
+    item = source.blank();
+    for (int position = 0; position < 32; position++)
+      item.put(position / 4, position % 4, source.request(OP_READ, position % CHANNELS));
+    for (int i = 0; i < 65536 / 32 + 2; i++) adapter_queue.push_back(item);
+    while (adapter_queue.size() > 0 || rx_flit != null) @(posedge clk_core);
+    drain("after the saturation flits");
+    expect_register(ADDR_DROP_DISABLED, 65535, "after 65536 requests to disabled channels");
+    read_all_registers(1);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2130,6 +2757,7 @@ module cfu_tb;
     if (test_name == "latency" && (sb.cmd_qualified < 100 || sb.read_qualified < 30))
       sb.error("too few requests or lines qualified for the latency check");
     $display("FIGURE cycles %0d", edge_count);
+    $display("port digest %h", port_digest);
     $display("%0d flits in, %0d flits out, %0d lines returned, %0d errors",
              sb.flits_in, sb.flits_out, sb.all_lines.size(), sb.errors);
     if (sb.errors == 0)
@@ -2154,6 +2782,13 @@ module cfu_tb;
       "cmd_hold":     test_cmd_hold();
       "registers":    test_registers();
       "repack_full":  test_repack_full();
+      "disabled":         test_disabled();
+      "enable_write":     test_enable_write();
+      "enable_reset":     test_enable_reset();
+      "enable_reg_reset": test_enable_reg_reset();
+      "power_on":         test_power_on();
+      "enable_registers": test_enable_registers();
+      "all_disabled":     test_all_disabled();
       default:        sb.error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

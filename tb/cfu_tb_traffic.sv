@@ -105,6 +105,8 @@ package cfu_tb_traffic;
     int                  cmd_credit  [CHANNELS];
     int                  line_credit [CHANNELS];
     logic [CHANNELS-1:0] channel_mask;
+    logic [CHANNELS-1:0] disabled;
+    int                  write_plan [$];
     int                  serial;
     int                  shortfall;
     int                  favour_channel;
@@ -115,6 +117,7 @@ package cfu_tb_traffic;
       favour_channel = -1;
       favour_percent = 0;
       channel_mask   = '1;
+      disabled       = '0;
       serial     = 0;
       shortfall    = 0;
       restore_credits();
@@ -134,8 +137,10 @@ package cfu_tb_traffic;
     endfunction
 
     // Returns an empty string, or the fault when a trailer gives back more
-    // than the adapter handed out.
+    // than the adapter handed out. The adapter keeps no credits for a
+    // disabled channel, whose requests it sends regardless.
     function string give_back(int ch, int commands, int lines);
+      if (disabled[ch]) return "";
       cmd_credit[ch]  += commands;
       line_credit[ch] += lines;
       if (cmd_credit[ch] > QUEUE_DEPTH || line_credit[ch] > LINES_PER_CHANNEL)
@@ -150,12 +155,13 @@ package cfu_tb_traffic;
       int         ch;
       opcode = request_opcode(request);
       ch     = request_channel(request);
-      if (ch >= CHANNELS) return;
+      if (ch >= CHANNELS || disabled[ch]) return;
       if (opcode == OP_READ || opcode == OP_WRITE) cmd_credit[ch]--;
       if (opcode == OP_WRITE) line_credit[ch]--;
     endfunction
 
     function bit can_send(bit write, int ch);
+      if (disabled[ch]) return 1;
       return cmd_credit[ch] > 0 && (!write || line_credit[ch] > 0);
     endfunction
 
@@ -201,7 +207,8 @@ package cfu_tb_traffic;
     endfunction
 
     // Well-formed flit with the given writes and reads, random slot map and
-    // positions. Each write lands before its pair of data slots.
+    // positions. Each write lands before its pair of data slots. The channels
+    // of the first writes, in request order, may be set in write_plan.
     function flit structured(int writes, int reads, int force_channel = -1);
       flit       result;
       int        write_channels [$];
@@ -214,15 +221,22 @@ package cfu_tb_traffic;
       int        ch;
 
       for (int i = 0; i < writes; i++) begin
-        ch = force_channel >= 0 ? (can_send(1, force_channel) ? force_channel : -1) : pick_channel(1);
+        if (write_plan.size() > 0) begin
+          ch = write_plan.pop_front();
+          if (!can_send(1, ch)) ch = -1;
+        end else begin
+          ch = force_channel >= 0 ? (can_send(1, force_channel) ? force_channel : -1) : pick_channel(1);
+        end
         if (ch < 0) begin
           shortfall++;
           continue;
         end
         write_channels.push_back(ch);
+        if (disabled[ch]) continue;
         cmd_credit[ch]--;
         line_credit[ch]--;
       end
+      write_plan.delete();
       // a flit holds 32 positions less four for each pair of data slots
       if (reads > 32 - 9 * write_channels.size()) reads = 32 - 9 * write_channels.size();
       for (int i = 0; i < reads; i++) begin
@@ -232,7 +246,7 @@ package cfu_tb_traffic;
           continue;
         end
         read_channels.push_back(ch);
-        cmd_credit[ch]--;
+        if (!disabled[ch]) cmd_credit[ch]--;
       end
 
       result = blank();
@@ -325,7 +339,7 @@ package cfu_tb_traffic;
   // Register access
   // ==========================================================================
 
-  localparam int SNAPSHOT_COUNTERS = 6;
+  localparam int SNAPSHOT_COUNTERS = 7;
 
   // where a core reset met a core register read
   localparam int RESET_NONE  = 0;
@@ -350,6 +364,8 @@ package cfu_tb_traffic;
     bit          in_reset_low;
     bit          in_reset_high;
     int          reset_phase;
+    logic [CHANNELS-1:0] enable_low;
+    logic [CHANNELS-1:0] enable_high;
 
     function new(bit write, logic [7:0] address, logic [31:0] wdata);
       this.write       = write;

@@ -42,6 +42,7 @@ module cfu_xcheck_tb;
   logic [47:0]  cmd_data  [CHANNELS];
   logic         wr_valid  [CHANNELS];
   logic         wr_ready  [CHANNELS];
+  logic [127:0] wr_data   [CHANNELS];
   logic         wr_last   [CHANNELS];
   logic         rd_valid  [CHANNELS];
   logic         rd_ready  [CHANNELS];
@@ -63,6 +64,7 @@ module cfu_xcheck_tb;
   assign cmd_valid[n]       = ch``n``_cmd_valid; \
   assign cmd_data[n]        = ch``n``_cmd_data; \
   assign wr_valid[n]        = ch``n``_wr_valid; \
+  assign wr_data[n]         = ch``n``_wr_data; \
   assign wr_last[n]         = ch``n``_wr_last; \
   assign rd_ready[n]        = ch``n``_rd_ready; \
   assign ch``n``_cmd_ready  = cmd_ready[n]; \
@@ -143,6 +145,42 @@ module cfu_xcheck_tb;
   end
 
   // ==========================================================================
+  // Unknowns from disabled channels (revision 2)
+  // ==========================================================================
+
+  // Once traffic has set every output, data included, to a known value, an
+  // unknown on any output can only come from the unknown inputs of the
+  // disabled channels.
+  bit watch_all = 1'b0;
+  int leaks     = 0;
+
+  function automatic void report_any(string name, logic [255:0] value);
+    if (watch_all && $isunknown(value)) begin
+      leaks++;
+      if (leaks <= 20) $error("%s is %h at %0.3f ns, with every output known before", name, value, $realtime);
+    end
+  endfunction
+
+  always @(negedge clk_core) begin
+    report_any("d2d_rx_ready", 256'(d2d_rx_ready));
+    report_any("d2d_tx_valid", 256'(d2d_tx_valid));
+    report_any("d2d_tx_data", d2d_tx_data);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      report_any($sformatf("ch%0d_cmd_valid", ch), 256'(cmd_valid[ch]));
+      report_any($sformatf("ch%0d_cmd_data", ch), 256'(cmd_data[ch]));
+      report_any($sformatf("ch%0d_wr_valid", ch), 256'(wr_valid[ch]));
+      report_any($sformatf("ch%0d_wr_data", ch), 256'(wr_data[ch]));
+      report_any($sformatf("ch%0d_wr_last", ch), 256'(wr_last[ch]));
+      report_any($sformatf("ch%0d_rd_ready", ch), 256'(rd_ready[ch]));
+    end
+  end
+
+  always @(negedge clk_reg) begin
+    report_any("reg_ack", 256'(reg_ack));
+    report_any("reg_rdata", 256'(reg_rdata));
+  end
+
+  // ==========================================================================
   // Controllers
   // ==========================================================================
 
@@ -152,6 +190,9 @@ module cfu_xcheck_tb;
   int         outbound_beats = 0;
   logic [7:0] read_tags [CHANNELS][$];
   int         return_beat [CHANNELS];
+
+  // controllers that are fused off, whose outputs are unknown
+  logic [CHANNELS-1:0] dead = '0;
 
   initial begin
     for (int ch = 0; ch < CHANNELS; ch++) begin
@@ -168,6 +209,7 @@ module cfu_xcheck_tb;
   always @(negedge clk_core) begin
     if (rst_core_n) begin
       for (int ch = 0; ch < CHANNELS; ch++) begin
+        if (dead[ch]) continue;
         if (cmd_valid[ch] === 1'b1 && cmd_ready[ch]) begin
           commands_seen++;
           if (cmd_data[ch][47:46] == 2'd1) read_tags[ch].push_back(cmd_data[ch][41:34]);
@@ -208,6 +250,10 @@ module cfu_xcheck_tb;
     beats[1]          = {8{32'hA5A5_0001}};
     beats[2]          = {8{32'hA5A5_0002}};
     beats[3][47:0]    = request(2'd1, 4, 8'h34);
+    send_beats(beats);
+  endtask
+
+  task automatic send_beats(logic [255:0] beats [8]);
     for (int beat = 0; beat < 8; beat++) begin
       @(negedge clk_core);
       while (d2d_rx_ready !== 1'b1) @(negedge clk_core);
@@ -219,7 +265,8 @@ module cfu_xcheck_tb;
     d2d_rx_data  = '0;
   endtask
 
-  task automatic register_access(logic write, logic [7:0] address, logic [31:0] data);
+  task automatic register_access(logic write, logic [7:0] address, logic [31:0] data,
+                                 output logic [31:0] rdata);
     int waited;
     @(negedge clk_reg);
     reg_req   = 1'b1;
@@ -232,6 +279,7 @@ module cfu_xcheck_tb;
       waited++;
     end
     if (reg_ack !== 1'b1) $error("no reg_ack for the access to %h", address);
+    rdata   = reg_rdata;
     reg_req = 1'b0;
     waited  = 0;
     while (reg_ack !== 1'b0 && waited < 40) begin
@@ -244,8 +292,95 @@ module cfu_xcheck_tb;
   // Sequence
   // ==========================================================================
 
+  // A write and a read on every channel, so that every output has been set.
+  task automatic prime_outputs();
+    logic [255:0] beats [8];
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      for (int beat = 0; beat < 8; beat++) beats[beat] = '0;
+      beats[0][47:0]    = request(2'd2, ch, 8'(8'h40 + ch));
+      beats[0][95:48]   = request(2'd1, ch, 8'(8'h60 + ch));
+      beats[0][193:192] = 2'b11;
+      beats[1]          = {8{32'h5A5A_0000 + 32'(ch)}};
+      beats[2]          = {8{32'hC3C3_0000 + 32'(ch)}};
+      send_beats(beats);
+    end
+  endtask
+
+  // Channels 2, 7 and 11 are disabled at a core reset, and their controllers
+  // drive unknowns from then on. A flit puts a write to a disabled channel
+  // between two accepted writes, and both flits read from every channel.
+  localparam logic [11:0] ENABLES = 12'h77B;
+
+  task automatic disabled_channels();
+    logic [255:0] beats [8];
+    logic [31:0]  rdata;
+    int           commands;
+    int           writes;
+    int           reads;
+
+    prime_outputs();
+    repeat (600) @(posedge clk_core);
+    watch_all = 1;
+    commands  = commands_seen;
+    writes    = write_beats;
+    reads     = read_beats;
+    register_access(1'b1, 8'h2C, 32'(ENABLES), rdata);
+
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    dead       = ~ENABLES;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      if (!dead[ch]) continue;
+      cmd_ready[ch] = 1'bx;
+      wr_ready[ch]  = 1'bx;
+      rd_valid[ch]  = 1'bx;
+      rd_data[ch]   = 'x;
+      rd_tag[ch]    = 'x;
+    end
+    repeat (8) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    while (d2d_rx_ready !== 1'b1) @(posedge clk_core);
+    register_access(1'b0, 8'h10, '0, rdata);
+    if (rdata !== {12'h0, ENABLES, 8'h01}) $error("CORE_STATUS reads %h after the core reset", rdata);
+
+    for (int beat = 0; beat < 8; beat++) beats[beat] = '0;
+    beats[0][47:0]    = request(2'd2, 0, 8'h80);
+    beats[0][95:48]   = request(2'd2, 2, 8'h82);
+    beats[0][143:96]  = request(2'd2, 3, 8'h83);
+    beats[0][191:144] = request(2'd1, 7, 8'h87);
+    beats[0][197:192] = 6'b11_1111;
+    for (int slot = 1; slot <= 6; slot++) beats[slot] = {8{32'hD0D0_0000 + 32'(slot)}};
+    beats[7][47:0]    = request(2'd1, 11, 8'h8B);
+    beats[7][95:48]   = request(2'd1, 5, 8'h85);
+    beats[7][143:96]  = request(2'd1, 8, 8'h88);
+    beats[7][191:144] = request(2'd1, 1, 8'h81);
+    send_beats(beats);
+
+    for (int beat = 0; beat < 8; beat++) beats[beat] = '0;
+    beats[0][47:0]    = request(2'd2, 11, 8'h9B);
+    beats[0][95:48]   = request(2'd2, 9, 8'h99);
+    beats[0][143:96]  = request(2'd1, 2, 8'h92);
+    beats[0][191:144] = request(2'd1, 10, 8'h9A);
+    beats[0][195:192] = 4'b1111;
+    for (int slot = 1; slot <= 4; slot++) beats[slot] = {8{32'hE0E0_0000 + 32'(slot)}};
+    beats[5][47:0]    = request(2'd1, 7, 8'h97);
+    beats[5][95:48]   = request(2'd1, 4, 8'h94);
+    beats[5][143:96]  = request(2'd1, 6, 8'h96);
+    beats[5][191:144] = request(2'd1, 3, 8'h93);
+    send_beats(beats);
+    repeat (600) @(posedge clk_core);
+
+    register_access(1'b0, 8'h30, '0, rdata);
+    $display("disabled channels: %0d commands, %0d write beats, %0d read beats, DROP_DISABLED %0d, %0d unknown samples on any output",
+             commands_seen - commands, write_beats - writes, read_beats - reads, rdata, leaks);
+    if (commands_seen - commands != 10 || write_beats - writes != 12 || read_beats - reads != 28 || rdata !== 32'd6)
+      $error("the traffic with disabled channels did not complete as expected, so the check is not complete either");
+  endtask
+
   initial begin
-    int waited;
+    int          waited;
+    logic [31:0] id;
+    logic [31:0] data;
 
     // both resets from time 0, register block released first
     repeat (4) @(posedge clk_reg);
@@ -262,21 +397,25 @@ module cfu_xcheck_tb;
       waited++;
     end
     if (d2d_rx_ready !== 1'b1) $error("d2d_rx_ready did not rise after reset");
-    register_access(1'b0, 8'h00, '0);
-    register_access(1'b1, 8'h08, 32'h1234_5678);
-    register_access(1'b0, 8'h10, '0);
+    register_access(1'b0, 8'h00, '0, id);
+    register_access(1'b1, 8'h08, 32'h1234_5678, data);
+    register_access(1'b0, 8'h10, '0, data);
 
     // one flit with a write and four reads, and the lines back out
     send_flit();
     repeat (400) @(posedge clk_core);
-    register_access(1'b0, 8'h24, '0);
+    register_access(1'b0, 8'h24, '0, data);
 
     $display("%0d commands, %0d write beats, %0d read beats, %0d outbound beats, %0d unknown samples",
              commands_seen, write_beats, read_beats, outbound_beats, unknowns);
     if (commands_seen != 5 || write_beats != 4 || read_beats != 16 || outbound_beats < 16)
       $error("the traffic did not complete, so the check is not complete either");
-    if (unknowns == 0) $display("XCHECK PASS");
-    else $error("XCHECK FAIL: %0d unknown control output samples", unknowns);
+
+    if (id === 32'h4346_5502) disabled_channels();
+    else if (id !== 32'h4346_5501) $error("ID reads %h, which is neither revision", id);
+
+    if (unknowns == 0 && leaks == 0) $display("XCHECK PASS");
+    else $error("XCHECK FAIL: %0d unknown control output samples, %0d from disabled channels", unknowns, leaks);
     $finish;
   end
 
