@@ -564,6 +564,40 @@ $(CELL_DIR)/done: $(CELL_MODELS)
 	done
 	touch $@
 
+# An ECO's own runs, which sign-off takes only into coverage and mutants, on
+# the patched RTL and on the ECO's final netlist, each with the grade's
+# clk_core period as sign-off gives it
+ECO_BENCH_DIR    := $(GRADE_BUILD)/bench
+ECO_BENCH_PERIOD := +period_ns=$(call design_value,["clocks"][0]["period_ns"])
+
+# $(call eco_bench_runs,NAME,RUN): each run of the ECO's extra bench, failing
+# on a run that does not end with BENCH PASS
+define eco_bench_runs
+@test -n "$(ECO)" || { echo "FAIL: the ECO's runs need ECO=1"; exit 1; }
+mkdir -p $(ECO_BENCH_DIR)
+python3 -c 'import tomllib; print("\n".join(tomllib.load(open("signoff/cfu_eco1_block.toml", "rb"))["extra_bench"][0]["plusargs"]))' \
+    > $(ECO_BENCH_DIR)/$(1).runs
+@test -s $(ECO_BENCH_DIR)/$(1).runs || { echo "FAIL: no ECO runs listed"; exit 1; }
+@failed=0; index=0; \
+while read -r plusargs; do \
+    index=$$((index + 1)); log=$(ECO_BENCH_DIR)/$(1)_$$index.log; \
+    if $(2) > $$log 2>&1 && tail -1 $$log | grep -q "^BENCH PASS"; then \
+        echo "pass  $$plusargs"; \
+    else \
+        echo "FAIL  $$plusargs, see $$log"; failed=$$((failed + 1)); \
+    fi; \
+done < $(ECO_BENCH_DIR)/$(1).runs; \
+echo "$(1): $$index runs, $$failed failed"; test $$failed -eq 0 -a $$index -gt 0
+endef
+
+eco-bench: $(RTL_FILES)
+	$(call eco_bench_runs,rtl,$(call sim_run,$(BENCH_TOP),$(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES),$$plusargs $(ECO_BENCH_PERIOD),$(BENCH_SEED),$(BENCH_TIME)))
+
+eco-bench-netlist: $(LAYOUT_DIR)/$(FINAL_STAGE).odb $(CELL_DIR)/done
+	$(call eco_bench_runs,netlist,$(call gate_sim_run,$(BENCH_TOP),$(MODEL_FILES) $(LAYOUT_DIR)/$(FINAL_STAGE).v $(BENCH_FILES),$$plusargs $(ECO_BENCH_PERIOD)))
+
+.PHONY: eco-bench eco-bench-netlist
+
 # No control output may be unknown after reset, in the RTL or in the netlist.
 XCHECK_DIR     := $(GRADE_BUILD)/xcheck
 XCHECK_BENCH   := tests/cases/xcheck/cfu_xcheck_tb.sv
@@ -735,7 +769,7 @@ endif
 .PHONY: check-released-place check-released-def signoff-steps
 
 OWN_CHECKS := check-place check-floorplan xcheck scan-sim $(CLOCK_CHECKS) $(CELL_CHECKS) check-schedule \
-    check-power-sources check-released-def
+    check-power-sources check-released-def $(if $(ECO),eco-bench eco-bench-netlist)
 
 # The whole chain to GDS, the sign-off command and the own checks, which all
 # run even where one fails
