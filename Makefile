@@ -517,7 +517,7 @@ equiv-place: $(EQUIV_PLACE_NETLIST) $(SYNTH_NET)
 CHECK_STAGE := $(if $(ECO),11_eco1_netlist,4_place)
 
 check-place: $(LAYOUT_DIR)/$(CHECK_STAGE).odb
-	@CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT_ENV) $(call pnr_run,flow/check_place.tcl,$(LAYOUT_DIR)/check_place.log) > /dev/null; \
+	@CHECK_STAGE=$(CHECK_STAGE) SPARE_LIST=$(if $(SPARE_LIST),$(abspath $(SPARE_LIST))) $(LAYOUT_ENV) $(call pnr_run,flow/check_place.tcl,$(LAYOUT_DIR)/check_place.log) > /dev/null; \
 	    status=$$?; \
 	    grep -E "^(FAIL|PASS)" $(LAYOUT_DIR)/check_place.log; \
 	    if $(call pnr_unmatched,$(LAYOUT_DIR)/check_place.log); then \

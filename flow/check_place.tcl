@@ -22,8 +22,59 @@ check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set report_file [open $setup_report]
 set setup_text [read $report_file]
 close $report_file
-if {[string trim $setup_text] ne ""} {
-    puts $setup_text
+
+# An ECO's spare flip-flops have their clocks tied low, so the timer lists
+# their clock pins as unclocked. Those pins alone are taken out, and only
+# for the cells that the ECO's spare list names.
+set spare_names [dict create]
+set spare_list [setting_from_env SPARE_LIST ""]
+if {$spare_list ne ""} {
+    require_file $spare_list
+    set list_file [open $spare_list]
+    foreach line [split [read $list_file] "\n"] {
+        set instance [lindex [split $line ,] 0]
+        if {$instance ne "" && $instance ne "instance" && ![string match #* $instance]} {
+            dict set spare_names $instance 1
+        }
+    }
+    close $list_file
+}
+
+# Each warning of the report heads a list of indented pins. A warning whose
+# pins are all listed spares is left out, and any other line is a gap.
+set sections {}
+foreach line [split $setup_text "\n"] {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    if {[string match " *" $line] && [llength $sections] > 0} {
+        set last [lindex $sections end]
+        lset sections end [list [lindex $last 0] [concat [lindex $last 1] [list [string trim $line]]]]
+    } else {
+        lappend sections [list $line {}]
+    }
+}
+set gaps {}
+set spare_pins 0
+foreach section $sections {
+    lassign $section heading pins
+    set other {}
+    foreach pin $pins {
+        if {[dict exists $spare_names [file dirname $pin]]} {
+            incr spare_pins
+        } else {
+            lappend other $pin
+        }
+    }
+    if {[llength $pins] == 0 || [llength $other] > 0} {
+        lappend gaps $heading {*}$other
+    }
+}
+if {$spare_pins > 0} {
+    puts "check_place: $spare_pins clock pins of listed spare flip-flops, tied low, left out"
+}
+if {[llength $gaps] > 0} {
+    puts [join $gaps "\n"]
     lappend failures "the timer's setup check reports gaps (see $setup_report)"
 }
 
