@@ -11,7 +11,7 @@ was shown with a failing case. The table gives the case, its severity, the fix
 that the design now carries and the test or run that covers it. R1 to R12 come
 from the first review, S1 to S5 from a second reading of the plan, and G1 to
 G7 from the review of the changed power grid (plan, section 8). The
-1.25 GHz grade has its own review in section 2.
+1.25 GHz grade has its own review in section 2, and ECO 1 in section 3.
 
 ===== ======== ============================================ ============================================ ==========================================
 Item  Severity Failing case                                 Fix                                          Covered by
@@ -165,4 +165,80 @@ V10   medium   Only release 1.0 was digested: once release  ``runs/release_1.1.s
                1.25 GHz grade's netlist or layout would     017), and both grades run both digest        ``make signoff GRADE=1250``.
                have landed unseen, and its recorded         checks.
                figures would no longer hold.
+===== ======== ============================================ ============================================ ==========================================
+
+3 ECO 1: channel enable
+================================================================================
+
+The plan of ECO 1 (plan, section 14) was reviewed before the work by a pass
+that read the requirements, the plan with the channel enable and the
+released specification. Five findings were fixed in the plan before the work
+started, and two more (E6, E7) below that cut. E8 to E14 were found during
+the work itself, by the checks named with them.
+
+===== ======== ============================================ ============================================ ==========================================
+Item  Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ ==========================================
+E1    high     With channel 3 fused off and the core reset, The core's copy of the enables is 0 from a   Extra bench run ``enable_reset``: core
+               ``ch3_rd_ready`` rose within three cycles,   core reset until the load, and every         reset in mid-traffic with a new enable
+               while the load with the enables can come     ``chN_rd_ready`` stays 0 until then          set and a disabled controller driving
+               360 to 400 clk_core cycles later; the dead   (specification, section 8.3).                random and unknown beats; no beat taken
+               controller's random beats filled the repack                                               before the load. Faults
+               buffer and went out with random tags.                                                     ``enable_copy_reset``,
+                                                                                                         ``port_enable_reset``.
+E2    high     A write to disabled channel 3 ahead of a     A disabled channel's credits are never       Extra bench runs ``disabled`` (writes to
+               write to channel 5 in one header: the        taken, its requests pass the checks, and a   disabled channels between accepted writes
+               dropped write claimed nothing, so channel    write claims its slots, which are then       of one flit, every line checked); the
+               5's write took channel 3's data slots and    discarded; the claim logic is unchanged.     credit model's invariant that a write
+               wrote the wrong line without an error.                                                    line holds only its own channel's data
+                                                                                                         (plan, section 12.2).
+E3    medium   Both resets asserted together with           The specification and the integration        Extra bench run ``power_on``, in both
+               ``rst_core_n`` released first: the core      notes require ``rst_reg_n`` to be released   orders.
+               took the register's reset value 0xFFF in     first and CHANNEL_ENABLE written before
+               the register block's own load, with no       ``rst_core_n`` is released, and a core
+               moment for firmware to write it.             released earlier to be reset again.
+E4    high     A netlist synthesized from the patched RTL   The database takes on only the changed       Scan shift simulation and the chain check
+               has plain flip-flops and ties ``scan_out``   cones (plan, section 14.2); every released   on each ECO layout; sign-off ``frozen``
+               low; taking it into the routed database      flip-flop keeps its scan cell and chain      and ``equiv``.
+               would drop every chain.                      connections.
+E5    high     The core's copy of the enables sits 430 um   The decoder keeps local copies, and the      Decoder loop class on both ECO layouts
+               from the decoder; an enable selected inside  drop comes after the decoded-slot register,  (run 019): +24.3 ps at 1.125 GHz, +18.6 ps
+               the acceptance chain (44.8 ps to spare at    off the loop; only the credit take reads     at 1.25 GHz.
+               800 ps) would miss by about 100 ps.          the local copy there.
+E6    medium   Only chain 19 reaches the clk_reg            Flip-flops move from chain starts to chain   ``check-floorplan`` and ``scan-sim`` on
+               flip-flops, so the new register's 24         ends until the 20 chains are within one;     each ECO layout: 20 chains of 810 or 811.
+               flip-flops would take it past the others,    the spare flip-flops are listed by name as
+               and spare scan flip-flops on no chain would  spares.
+               fail the chain check.
+E7    medium   The register run writes 0x2C and expects it  The released runs pass on the frozen RTL;    The bench of both RTL versions in CI
+               unmapped, and expects ID 0x43465501 and      on the patched RTL they keep every check     (``signoff-ci`` and ``ci-eco``).
+               CORE_STATUS bits 31:1 at 0.                  but those the ECO changes, which follow the
+                                                            revision read from the ID register.
+E8    high     A structural comparison of the two           Endpoints are compared by function (random   Sign-off ``equiv`` of each ECO layout
+               synthesized netlists flagged 8,925           patterns, supports, and a SAT proof where    against the patched RTL resynthesized.
+               endpoints for a change of two flip-flops,    the patterns cannot tell), run 019.
+               since synthesis restructures unchanged
+               logic.
+E9    high     A database net equal to a patched net under  Reuse needs equal supports and a proof.      Equivalence of the final netlist (run
+               random patterns but for a rare term was                                                   019) and sign-off ``equiv``.
+               reused; equivalence failed at
+               ``ch0_rd_ready``.
+E10   medium   The chain edit walked back through a hold    The walk stops at a net with other loads.    Equivalence with registers paired by
+               buffer that repair shared between a scan                                                  name (run 019).
+               path and logic and moved its input, so 42
+               functional points differed.
+E11   medium   The coverage exclusion of revision 1 names   The exclusion moved to a file that only the  Sign-off ``coverage`` of both RTL
+               a default arm that revision 2 no longer      released configurations include.             versions.
+               has, so the ECO's coverage check failed on
+               an exclusion that matches nothing.
+E12   medium   The floorplan and scan check could not read  Route points are cut from nets, clock        ``check-floorplan`` passes on the released
+               a routed DEF: route points read as           inverters are followed, and halos are        final DEF and on each ECO layout; a spare
+               connections, a repair clock inverter broke   judged at the floorplan's macro places.      list that names a chained flip-flop fails
+               chain 18, and two repack macros moved 19 nm                                               (``check-bad-inputs``).
+               by the route stage put 266 taps in a halo.
+E13   low      The spare flip-flops count as new clock      They are excepted by name with the new       Sign-off ``frozen`` on both ECO layouts.
+               sinks in the frozen clock-tree check.        flip-flops, with the reason.
+E14   medium   The 1.25 GHz grade's latest unoffset         Kept: the rise lies above a clock gate that  ``check-insertion`` on the ECO layout;
+               flip-flops rose 1.6 ps to 348.8 ps of 350,   no new sink uses, from rerouted neighbour    README.
+               with no new sink on their path.              wires, and the limit is met.
 ===== ======== ============================================ ============================================ ==========================================
