@@ -469,10 +469,10 @@ picture: $(LAYOUT_DIR)/$(FINAL_STAGE).odb scripts/floorplan_picture.py
 # metal-only changes that may follow
 SPARE_DOC := doc/spare_cells$(GRADE_SUFFIX)_eco1.csv
 
-spares: $(LAYOUT_DIR)/11_eco1_netlist.spares.csv
+spares: $(LAYOUT_DIR)/$(FINAL_STAGE).odb scripts/spare_cells.py
 	@test -n "$(ECO)" || { echo "FAIL: spare cells belong to an ECO; give ECO=1"; exit 1; }
-	{ echo "# Spare cells of ECO 1$(if $(GRADE_NAME), at $(GRADE_NAME)), written by make spares from $<"; cat $<; } > $(SPARE_DOC)
-	@echo "wrote $(SPARE_DOC): $$(grep -vc '^#\|^instance' $(SPARE_DOC)) cells"
+	python3 scripts/spare_cells.py --list $(SPARE_LIST) --def $(LAYOUT_DIR)/$(FINAL_STAGE).def --out $(SPARE_DOC) \
+	    --title "Spare cells of ECO 1$(if $(GRADE_NAME), at $(GRADE_NAME)), at their places in the final layout; written by make spares"
 
 .PHONY: spares
 
