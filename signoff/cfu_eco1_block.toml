@@ -28,13 +28,15 @@ plusargs  = ["+test=disabled +seed=21 +enable=6FB",
 # Each fault inverts or ties one bit of the ECO's logic in the patched copy.
 # The runs of [[extra_bench]] are not items of the bench check, so a fault
 # that only they catch runs its run in the simulator through make bench and
-# fails on its BENCH FAIL line.
+# fails on its BENCH FAIL line. That run names the 1.125 GHz grade, whose log
+# the command reads, because a sign-off started by make for the 1.25 GHz
+# grade passes GRADE=1250 down to it; the RTL is the same for both grades.
 
 # the core takes the enables at every load, not only the one after its reset
 [[fault]]
 name    = "enable_load_every_time"
 build   = '''make ECO=1 eco-rtl && sed -i "s/if (config_load \&\& !core_running) begin/if (config_load \&\& 1'b1) begin/" build/eco1_src/rtl/cfu_regs_core.sv'''
-command = '''make ECO=1 bench BENCH_WORKLOAD="+test=enable_write +seed=23 +enable=F7D" > /dev/null || { grep -m 1 "^BENCH FAIL" build/eco1/bench/workload.log; exit 1; }'''
+command = '''make ECO=1 GRADE=1125 bench BENCH_WORKLOAD="+test=enable_write +seed=23 +enable=F7D" > /dev/null || { grep -m 1 "^BENCH FAIL" build/eco1/bench/workload.log; exit 1; }'''
 says    = "BENCH FAIL"
 
 # channel 3 is enabled in the core from the reset on, before the load
@@ -65,14 +67,14 @@ fails   = "bench"
 [[fault]]
 name    = "disabled_forwarded"
 build   = '''make ECO=1 eco-rtl && sed -i "s/req_enabled\[i\] = local_enable\[c\];/req_enabled[i] = 1'b1;/" build/eco1_src/rtl/cfu_flit_decoder.sv'''
-command = '''make ECO=1 bench BENCH_WORKLOAD="+test=disabled +seed=21 +enable=6FB" > /dev/null || { grep -m 1 "^BENCH FAIL" build/eco1/bench/workload.log; exit 1; }'''
+command = '''make ECO=1 GRADE=1125 bench BENCH_WORKLOAD="+test=disabled +seed=21 +enable=6FB" > /dev/null || { grep -m 1 "^BENCH FAIL" build/eco1/bench/workload.log; exit 1; }'''
 says    = "BENCH FAIL"
 
 # a request in position 0 reaches a disabled channel's command port
 [[fault]]
 name    = "disabled_forwarded_position_0"
 build   = '''make ECO=1 eco-rtl && sed -i "s/assign req_forward = req_accept \& req_enabled;/assign req_forward = req_accept \& (req_enabled | 4'b0001);/" build/eco1_src/rtl/cfu_flit_decoder.sv'''
-command = '''make ECO=1 bench BENCH_WORKLOAD="+test=disabled +seed=21 +enable=6FB" > /dev/null || { grep -m 1 "^BENCH FAIL" build/eco1/bench/workload.log; exit 1; }'''
+command = '''make ECO=1 GRADE=1125 bench BENCH_WORKLOAD="+test=disabled +seed=21 +enable=6FB" > /dev/null || { grep -m 1 "^BENCH FAIL" build/eco1/bench/workload.log; exit 1; }'''
 says    = "BENCH FAIL"
 
 # DROP_DISABLED counts the forwarded requests instead
@@ -85,28 +87,28 @@ fails   = "bench"
 [[fault]]
 name    = "drop_disabled_wraps"
 build   = '''make ECO=1 eco-rtl && sed -i "s/7'b100_1111/7'b000_1111/" build/eco1_src/rtl/cfu_regs_core.sv'''
-command = '''make ECO=1 bench BENCH_WORKLOAD="+test=all_disabled +seed=28 +enable=000" > /dev/null || { grep -m 1 "^BENCH FAIL" build/eco1/bench/workload.log; exit 1; }'''
+command = '''make ECO=1 GRADE=1125 bench BENCH_WORKLOAD="+test=all_disabled +seed=28 +enable=000" > /dev/null || { grep -m 1 "^BENCH FAIL" build/eco1/bench/workload.log; exit 1; }'''
 says    = "BENCH FAIL"
 
 # requests to a disabled channel take its credits
 [[fault]]
 name    = "disabled_credit_taken"
 build   = '''make ECO=1 eco-rtl && sed -i "s/target\[i\]\[c\] \& local_enable\[c\];/target[i][c] \& 1'b1;/" build/eco1_src/rtl/cfu_flit_decoder.sv'''
-command = '''make ECO=1 bench BENCH_WORKLOAD="+test=disabled +seed=21 +enable=6FB" > /dev/null || { grep -m 1 "^BENCH FAIL" build/eco1/bench/workload.log; exit 1; }'''
+command = '''make ECO=1 GRADE=1125 bench BENCH_WORKLOAD="+test=disabled +seed=21 +enable=6FB" > /dev/null || { grep -m 1 "^BENCH FAIL" build/eco1/bench/workload.log; exit 1; }'''
 says    = "BENCH FAIL"
 
 # a dropped write's data slots are written to its channel
 [[fault]]
 name    = "disabled_slots_filled"
 build   = '''make ECO=1 eco-rtl && sed -i "s/data_beat \& claim_hit \& owner_enabled;/data_beat \& claim_hit \& 1'b1;/" build/eco1_src/rtl/cfu_flit_decoder.sv'''
-command = '''make ECO=1 bench BENCH_WORKLOAD="+test=disabled +seed=21 +enable=6FB" > /dev/null || { grep -m 1 "^BENCH FAIL" build/eco1/bench/workload.log; exit 1; }'''
+command = '''make ECO=1 GRADE=1125 bench BENCH_WORKLOAD="+test=disabled +seed=21 +enable=6FB" > /dev/null || { grep -m 1 "^BENCH FAIL" build/eco1/bench/workload.log; exit 1; }'''
 says    = "BENCH FAIL"
 
 # a disabled channel's write buffer takes its slots
 [[fault]]
 name    = "disabled_buffer_enabled"
 build   = '''make ECO=1 eco-rtl && sed -i "s/owner_enabled = local_enable\[c\];/owner_enabled = 1'b1;/" build/eco1_src/rtl/cfu_flit_decoder.sv'''
-command = '''make ECO=1 bench BENCH_WORKLOAD="+test=disabled +seed=22 +enable=DDE" > /dev/null || { grep -m 1 "^BENCH FAIL" build/eco1/bench/workload.log; exit 1; }'''
+command = '''make ECO=1 GRADE=1125 bench BENCH_WORKLOAD="+test=disabled +seed=22 +enable=DDE" > /dev/null || { grep -m 1 "^BENCH FAIL" build/eco1/bench/workload.log; exit 1; }'''
 says    = "BENCH FAIL"
 
 # CHANNEL_ENABLE resets with channel 11 off
