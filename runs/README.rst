@@ -53,12 +53,26 @@ Run   Record                            Stage       WNS ps  TNS ps  Hold   Overf
 017   ``017_release_1_1.rst``           sign-off    +49.8   0       +5.2   .        0     11,946
 017   ``017_release_1_1.rst``           sign-off    +56.7   0       +6.9   .        0     11,983
 017   ``017_release_1_1.rst``           sign-off    +49.8   0       +5.2   .        0     11,946
+018   ``018_eco1_synthesis.rst``        synthesis   -63.8   .       .      .        .     8,610
+018   ``018_eco1_synthesis.rst``        synthesis   -3.6    .       .      .        .     8,646
+019   ``019_eco1_layout.rst``           global rte  +26.8   0       +10.5  0        .     12,168
+019   ``019_eco1_layout.rst``           ECO         +24.3   0       +10.5  0        0     12,168
+019   ``019_eco1_layout.rst``           global rte  +13.5   0       +2.6   0        .     12,133
+019   ``019_eco1_layout.rst``           ECO         +18.6   0       +7.4   0        0     12,133
+020   ``020_eco1_signoff.rst``          sign-off    +32.7   0       +7.1   .        0     12,168
+020   ``020_eco1_signoff.rst``          sign-off    +28.4   0       +4.4   .        0     12,133
 ===== ================================= =========== ======= ======= ====== ======== ===== ========
 
 Runs 001 to 012 and 016 are the 1.125 GHz grade, and runs 013 to 015 the
 1.25 GHz grade, whose first row times the routed layout of release 1.0 at
 800 ps. Run 017 holds the release runs of both grades: its first row is the
 1.25 GHz grade at commit eac03f0, and its second and third are the 1.125
-GHz and the 1.25 GHz grade at commit a2d62b0.
+GHz and the 1.25 GHz grade at commit a2d62b0. Runs 018 to 020 are ECO 1,
+in each pair the 1.125 GHz grade first. Run 018's setup figures are those of
+its worst class, the ``chN_wr_ready`` inputs, timed without wires (the
+released netlists read -65.7 and -85.2 ps so), and its areas those of the
+patched RTL's netlists. Run 019's global-route rows are after repair,
+with hold at FF, and its layouts' global routes left 3 edges over the
+adjusted capacity, each with free tracks.
 
 A dot marks a figure that the stage does not give.
