@@ -373,6 +373,32 @@ a change of floorplan or wiring. ``make views ECO=1`` (with ``GRADE=1250``
 for the faster grade) builds them under ``build/eco1/`` and
 ``build/1250/eco1/``, and they are read back as section 6 describes.
 
+The ECO views of both grades were written and read back from the layouts
+of run 019, with the same 1,966 inputs and 2,451 outputs as the releases.
+The largest differences of the models from flat timing, model minus flat,
+are given in the next table, in ps, for the driven ports, which set them.
+
+====== ============ ========== ========== ============ ==========
+Corner Grade        Setup      Hold       Clock to     Clock to
+                                          output, late output,
+                                                       early
+====== ============ ========== ========== ============ ==========
+SS     1.125 GHz    +8.38      -9.21      +0.80        -0.47
+TT     1.125 GHz    +9.44      -8.75      +0.47        -0.49
+FF     1.125 GHz    +7.73      -7.29      +0.38        -0.40
+SS     1.25 GHz     +7.66      -7.71      +0.53        -0.48
+TT     1.25 GHz     +7.75      -8.05      +0.47        -0.47
+FF     1.25 GHz     +7.02      -6.89      +0.38        -0.39
+====== ============ ========== ========== ============ ==========
+
+They lie within those of the releases, so the 10 ps of hold margin that
+section 6.2 asks at the channel read-data and tag inputs still serves. The
+mean clock arrival at the port registers at SS, by sign-off's clocks check,
+rose by 1.8 ps at 1.125 GHz (308.7 to 310.5 ps) and by 2.8 ps at 1.25 GHz
+(314.5 to 317.3 ps) from the release runs (run 017) to run 020. A top that
+balanced its clock to a release's arrival should take the ECO's views and
+check its port paths again.
+
 A disabled channel's ``chN_cmd_valid``, ``chN_wr_valid`` and
 ``chN_rd_ready`` stay 0, and its inputs are ignored, so a fused-off
 controller may leave them at any value. The D2D adapter must not send
