@@ -1569,3 +1569,43 @@ spares``.
 Sign-off's ``[frozen]`` check compares each ECO layout with its grade's
 released final DEF. Pins, pin order, outline and the clock tree are kept,
 with only the new flip-flops excepted as new sinks of existing leaves.
+
+14.3 Verification
+--------------------------------------------------------------------------------
+
+The reference model and the testbench follow the revision that the bench
+reads from the ID register in the first register cycle after the register
+reset. On revision 1 every run is that of the release. On revision 2 the
+released runs keep every check but those that the ECO changes (the ID, the
+two new addresses, CORE_STATUS bits 19:8 and the later rise of
+``chN_rd_ready``), and at every edge a disabled channel's valid and ready
+outputs must be 0 and its data outputs must hold. The controller models of
+disabled channels drive random and unknown values. The new runs are listed
+in the next table.
+
+================= ==============================================================
+Run               What it drives and checks
+================= ==============================================================
+disabled (2 runs) random traffic to all 12 channels with three disabled (north,
+                  south and the east end), writes to disabled channels between
+                  accepted writes of one flit, every line checked
+enable_write      a write to CHANNEL_ENABLE in mid-traffic that changes nothing
+                  until the next core reset
+enable_reset      core resets in mid-traffic with new enable sets; no read beat
+                  taken before the load, and an inbound beat and a register
+                  access in the first cycle after the release
+enable_reg_reset  a register reset in mid-traffic with channels disabled
+power_on          both reset orders at power-on
+enable_registers  CHANNEL_ENABLE, CORE_STATUS and DROP_DISABLED read back,
+                  core loads of several enable sets
+all_disabled      every channel disabled, DROP_DISABLED saturating
+================= ==============================================================
+
+A bench may hold twelve runs, which the released runs fill, so the new runs
+are the sign-off configuration's extra bench. The sign-off command counts
+them in coverage and mutants only, so the ECO's own checks run them on the
+patched RTL and, in four states, on the final netlist. Seventeen faults,
+each one bit of the new logic inverted or tied, are planted by the sign-off
+configuration, and each must be caught. The four-state check disables three
+channels at a core reset, drives their inputs unknown, and fails on any
+unknown at any output.
