@@ -566,7 +566,9 @@ never come back.
 
 While channel N is disabled in the core, ``chN_cmd_valid``, ``chN_wr_valid``
 and ``chN_rd_ready`` are 0, and ``chN_cmd_data`` and ``chN_wr_data`` hold a
-constant value, which is not specified. The channel's inputs
+constant value, which is not specified, as long as the channel stays
+disabled, counted from the edge after the first edge of the core reset.
+``chN_wr_last`` is not specified while ``chN_wr_valid`` is 0. The channel's inputs
 ``chN_cmd_ready``, ``chN_wr_ready``, ``chN_rd_valid``, ``chN_rd_data`` and
 ``chN_rd_tag`` are ignored. No value on them, unknown included, reaches any
 other output, register or SRAM input of the unit. The channel's write buffer
