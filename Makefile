@@ -687,6 +687,19 @@ check-bad-inputs:
 	    --out design_1250.json --check)
 	@$(call expect_failure,scripts/check_floorplan.py --floorplan build/pnr/2_scan_swap.def \
 	    --placed build/pnr/4_place.def --spares tests/cases/spares_on_chain.csv > /dev/null)
+	$(if $(ECO),@$(MAKE) --no-print-directory check-eco-connection)
+
+# The ECO netlist stage's connection check, read from its script, passes the
+# stage's database and fails it with an open spare input and a second driver
+# on a tie net (tests/eco1_connection_fault.tcl). The layout is taken as it
+# stands and never rebuilt here.
+check-eco-connection: tests/eco1_connection_fault.tcl
+	@test -f $(LAYOUT_DIR)/11_eco1_netlist.odb || { echo "FAIL: no ECO netlist stage in $(LAYOUT_DIR)"; exit 1; }
+	mkdir -p $(OWN_DIR)
+	$(LAYOUT_ENV) $(call pnr_run,tests/eco1_connection_fault.tcl,$(OWN_DIR)/eco1_connection_fault.log) > /dev/null \
+	    || { grep -E "^(test|eco|FAIL)" $(OWN_DIR)/eco1_connection_fault.log; echo "FAIL: see $(OWN_DIR)/eco1_connection_fault.log"; exit 1; }
+	@grep -E "^(test|eco)" $(OWN_DIR)/eco1_connection_fault.log
+	@echo "failed as it should"
 
 # Setup endpoints of a final layout by path class at SS, under CLASS_SLACK_PS.
 # The grade's period applies, so that GRADE=1250 LAYOUT_DIR=build/pnr times
@@ -732,7 +745,8 @@ check-power-sources: $(LAYOUT_DIR)/$(FINAL_STAGE).odb scripts/power_sources.py
 	    || { echo "FAIL: $(POWER_SOURCES) differs from the feed points of $(LAYOUT_DIR)/final.def"; exit 1; }
 	@echo "pass: $(POWER_SOURCES) matches the final layout"
 
-.PHONY: $(CLOCK_CHECKS) $(CELL_CHECKS) cell-shares schedule check-schedule check-bad-inputs check-power-sources
+.PHONY: $(CLOCK_CHECKS) $(CELL_CHECKS) cell-shares schedule check-schedule check-bad-inputs check-eco-connection \
+    check-power-sources
 
 # ==============================================================================
 # Sign-off
