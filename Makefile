@@ -718,6 +718,22 @@ path-classes: scripts/path_classes.tcl
 
 .PHONY: path-classes
 
+# The clock path to one register, stage by stage, at one corner, from the
+# final layout as it stands (never rebuilt here)
+TRACE_CORNER ?= SS
+TRACE_OUT    ?= $(OWN_DIR)/clock_trace_$(TRACE_CORNER).txt
+
+clock-trace: scripts/clock_trace.tcl
+	@test -n "$(TRACE_REGISTER)" || { echo "FAIL: give TRACE_REGISTER"; exit 1; }
+	@test -f $(LAYOUT_DIR)/$(FINAL_STAGE).def || { echo "FAIL: no final layout in $(LAYOUT_DIR)"; exit 1; }
+	mkdir -p $(dir $(TRACE_OUT))
+	CORNER=$(TRACE_CORNER) TRACE_REGISTER='$(TRACE_REGISTER)' OUT=$(abspath $(TRACE_OUT)) $(LAYOUT_ENV) \
+	    $(call pnr_run,scripts/clock_trace.tcl,$(basename $(TRACE_OUT)).log) > /dev/null \
+	    || (tail -20 $(basename $(TRACE_OUT)).log; exit 1)
+	@grep "clock trace:" $(basename $(TRACE_OUT)).log
+
+.PHONY: clock-trace
+
 # Hold-buffer area and SLVT share of the final layout
 CELL_CHECKS := check-hold-buffers check-slvt
 
