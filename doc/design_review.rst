@@ -174,7 +174,9 @@ The plan of ECO 1 (plan, section 14) was reviewed before the work by a pass
 that read the requirements, the plan with the channel enable and the
 released specification. Five findings were fixed in the plan before the work
 started, and two more (E6, E7) below that cut. E8 to E14 were found during
-the work itself, by the checks named with them, and E15 in the first recorded sign-off run.
+the work itself, by the checks named with them, E15 in the first recorded
+sign-off run, and E16 in a reading of which own checks had been seen to
+fail.
 
 ===== ======== ============================================ ============================================ ==========================================
 Item  Severity Failing case                                 Fix                                          Covered by
@@ -238,12 +240,17 @@ E12   medium   The floorplan and scan check could not read  Route points are cut
                by the route stage put 266 taps in a halo.
 E13   low      The spare flip-flops count as new clock      They are excepted by name with the new       Sign-off ``frozen`` on both ECO layouts.
                sinks in the frozen clock-tree check.        flip-flops, with the reason.
-E14   medium   The 1.25 GHz grade's latest unoffset         Kept: the rise lies above a clock gate that  ``check-insertion`` on the ECO layout;
-               flip-flops rose 1.6 ps to 348.8 ps of 350,   no new sink uses, was not traced further,    README.
-               with no new sink on their path.              and the limit is met.
+E14   medium   The 1.25 GHz grade's latest unoffset         Kept: the rise is coupling from signal       ``check-insertion`` on the ECO layout;
+               flip-flops rose 1.6 ps to 348.8 ps of 350,   wires rerouted beside three unchanged trunk  ``clock-trace`` of both layouts (run
+               with no new sink on their path.              wires; the ECO keeps the released tree, and  021, section 5).
+                                                            the limit is met.
 E15   medium   Seven fault commands read the 1.125 GHz      The commands name the 1.125 GHz grade, whose Sign-off ``faults`` of the 1.25 GHz ECO,
-               grade's bench log, but a sign-off started    log they read; the RTL is the same for both  17 of 17 under ``GRADE=1250`` (run 020).
+               grade's bench log, but a sign-off started    log they read; the RTL is the same for both  17 of 17 under ``GRADE=1250`` (run 020)
                by make for the 1.25 GHz grade passes        grades.
-               ``GRADE=1250`` down to them, so the log lay
+               ``GRADE=1250`` down to them, so the log lay                                               and in the grade's release run (run 021).
                elsewhere and all seven failed.
+E16   low      The ECO netlist stage's own check of         ``check-eco-connection`` runs that section   ``make ECO=1 check-bad-inputs``: two
+               drivers and open inputs had passed on both   of the stage script on the saved database    faults found on each grade's damaged
+               grades but had never been seen to fail.      and on a copy with an open spare input and   database (run 021).
+                                                            a second driver on a tie net.
 ===== ======== ============================================ ============================================ ==========================================

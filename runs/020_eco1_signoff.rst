@@ -182,7 +182,7 @@ eco-bench-netlist           pass               8 runs on the final netlist, 153 
 ================================================================================
 
 The release bars were not applied in these runs, which recorded the
-figures; the release runs from clean checkouts follow in section 5. The
+figures; the release runs from clean checkouts are run 021. The
 window of the specification, section 8.3, in which a write to
 CHANNEL_ENABLE may or may not reach the core, is not exercised by any run.
 The eight new bench runs are counted by the sign-off command only in

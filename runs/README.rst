@@ -61,14 +61,17 @@ Run   Record                            Stage       WNS ps  TNS ps  Hold   Overf
 019   ``019_eco1_layout.rst``           ECO         +18.6   0       +7.4   0        0     12,133
 020   ``020_eco1_signoff.rst``          sign-off    +32.7   0       +7.1   .        0     12,168
 020   ``020_eco1_signoff.rst``          sign-off    +28.4   0       +4.4   .        0     12,133
+021   ``021_release_1_2.rst``           sign-off    +32.7   0       +7.1   .        0     12,168
+021   ``021_release_1_2.rst``           sign-off    +28.4   0       +4.4   .        0     12,133
 ===== ================================= =========== ======= ======= ====== ======== ===== ========
 
 Runs 001 to 012 and 016 are the 1.125 GHz grade, and runs 013 to 015 the
 1.25 GHz grade, whose first row times the routed layout of release 1.0 at
 800 ps. Run 017 holds the release runs of both grades: its first row is the
 1.25 GHz grade at commit eac03f0, and its second and third are the 1.125
-GHz and the 1.25 GHz grade at commit a2d62b0. Runs 018 to 020 are ECO 1,
-in each pair the 1.125 GHz grade first. Run 018's setup figures are those of
+GHz and the 1.25 GHz grade at commit a2d62b0. Runs 018 to 021 are ECO 1,
+in each pair the 1.125 GHz grade first; run 021 holds the release runs of
+release 1.2, both at commit 0f2e030. Run 018's setup figures are those of
 its worst class, the ``chN_wr_ready`` inputs, timed without wires (the
 released netlists read -65.7 and -85.2 ps so), and its areas those of the
 patched RTL's netlists. Run 019's global-route rows are after repair,
