@@ -152,7 +152,19 @@ and is unchanged::
     fail paths: 1 of 12 exceptions match no path in any mode: set_max_delay at constraints/cfu_func.sdc:158 [open: tool: ...]
     SIGNOFF PARTIAL cfu_1250 (not signed off): 3 passed; open: exceptions; ...
 
-7 Not checked
+7 Continuous integration
+================================================================================
+
+``.ci/run`` ran on a clean clone of commit 898a5c2, which holds this record
+and the two checks of sections 4 and 5, with an empty home folder, after
+both release runs had ended. It passed its 4 steps in 549 s: the design
+files in 1 s, synthesis to equivalence with the bench checks beside it in
+134 s, the early runs of both grades with the 1.25 GHz grade's checks in
+259 s, and ECO 1's bench, coverage, mutant, lock and design checks in 154
+s. The early run of the 1.25 GHz grade on its synthesized netlist gave the
+tool row of section 6 again, which its pending row keeps open.
+
+8 Not checked
 ================================================================================
 
 The eight ECO bench runs count in the sign-off command's coverage and
