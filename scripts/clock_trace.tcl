@@ -1,18 +1,9 @@
 # ==============================================================================
-# clock_trace.tcl : the clock path to one register, stage by stage, one corner
+# clock_trace.tcl : clock path to one register, buffer by buffer
 # ==============================================================================
-#
-# Writes the latest setup path out of the register with its launch clock path
-# expanded, so that the late clock arrival at each buffer and gate of its
-# branch, as the insertion check reads it, can be compared between two
-# layouts of the same design. Nothing
-# in the layout is changed.
-#
-#   TRACE_REGISTER  instance name of the register, as the timing reports
-#                   write it; a name that matches no register alone is taken
-#                   as the start of one (entry_q[74] for entry_q[74]$_DFF_P_)
-#   CORNER          SS (default), TT or FF
-#   OUT             report file
+
+# A register name that matches nothing alone is taken as the start of one, so
+# that entry_q[74] finds entry_q[74]$_DFF_P_ without a dollar sign for make.
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow closing.tcl]
 

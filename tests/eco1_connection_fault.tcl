@@ -1,17 +1,10 @@
 # ==============================================================================
-# eco1_connection_fault.tcl : the ECO netlist stage's connection check on a
-# database with two faults of its own
+# eco1_connection_fault.tcl : ECO connection check on a damaged database
 # ==============================================================================
-#
-# The check is the section of flow/eco1_netlist.tcl between its "Checks" and
-# "Results" headings, read from that file as the stage runs it. It is run
-# first on the stage's database as saved, where it must pass, and then on the
-# same database in memory with one input of a spare NAND2 left open and a
-# second driver on a spare group's tie net, where it must stop with two
-# faults. Nothing is written back to the build.
-#
-# Exit 0: the check passed the saved database and failed the damaged one with
-# exactly the two faults. Any other outcome exits 1 and says why.
+
+# The check is read from the stage script, so that the test runs it exactly
+# as the stage does. Exit 1 for anything but a pass on the saved database and
+# a stop with both faults on the damaged one.
 
 source [file join [file dirname [file normalize [info script]]] .. flow eco1_common.tcl]
 
