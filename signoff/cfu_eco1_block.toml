@@ -19,7 +19,8 @@ plusargs  = ["+test=disabled +seed=21 +enable=6FB",
              "+test=enable_reg_reset +seed=25 +enable=76F",
              "+test=power_on +seed=26 +enable=FDE",
              "+test=enable_registers +seed=27",
-             "+test=all_disabled +seed=28 +enable=000"]
+             "+test=all_disabled +seed=28 +enable=000",
+             "+test=enable_window +seed=29"]
 
 # ==============================================================================
 # Faults in the channel enable

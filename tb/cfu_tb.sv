@@ -428,6 +428,16 @@ module cfu_tb;
   bit     rd_ready_judged      = 1'b1;
   longint enable_write_edge    = -1;
   realtime reg_release_time    = 0.0;
+  realtime load_time           = 0.0;
+  realtime enable_ack_time     = -1.0;
+
+  // port records held until CORE_STATUS shows the enables of a load
+  bit     enables_deferred     = 1'b0;
+  bit     enables_pending      = 1'b0;
+  logic [CHANNELS-1:0] pending_rd_ready [$];
+  longint pending_edges        [$];
+  longint pending_high_edge    [CHANNELS];
+  longint pending_change_edge  [CHANNELS];
 
   // ==========================================================================
   // Core clock: drive, then observe
@@ -479,7 +489,8 @@ module cfu_tb;
     end
     sb.core_reset(edge_count);
     source.disabled = revision == 2 ? ~channel_enable : '0;
-    rx_running = 0;
+    rx_running      = 0;
+    enables_pending = 0;
   endfunction
 
   localparam int RETURN_BACKLOG = 48;
@@ -729,6 +740,21 @@ module cfu_tb;
     if (enables_loaded || !d2d_rx_ready) return;
     enables_loaded = 1;
     load_edge      = edge_count;
+    load_time      = $realtime - core_high;
+
+    // A write that met the load may have gone either way, so the port checks
+    // wait for settle_enables().
+    if (revision == 2 && enables_deferred) begin
+      enables_pending = 1;
+      pending_rd_ready.delete();
+      pending_edges.delete();
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        pending_high_edge[ch]   = -1;
+        pending_change_edge[ch] = -1;
+      end
+      return;
+    end
+
     if (revision == 2 && release_edge >= 0 && enable_write_edge >= release_edge)
       sb.error("CHANNEL_ENABLE was written between the core reset release and the load, so the bench cannot tell the enables");
     sb.core_enable  = revision == 2 ? channel_enable : '1;
@@ -740,12 +766,21 @@ module cfu_tb;
   // either, so the edges are kept until the revision is known.
   function automatic void track_rd_ready();
     logic [CHANNELS-1:0] high;
-    logic [CHANNELS-1:0] expected;
     if (release_edge < 0 || rd_ready_judged) return;
     for (int ch = 0; ch < CHANNELS; ch++) high[ch] = rd_ready[ch];
+    if (enables_pending) begin
+      pending_rd_ready.push_back(high);
+      pending_edges.push_back(edge_count);
+      return;
+    end
+    judge_rd_ready(high, edge_count);
+  endfunction
+
+  function automatic void judge_rd_ready(logic [CHANNELS-1:0] high, longint edge_number);
+    logic [CHANNELS-1:0] expected;
     expected = revision == 2 ? sb.core_enable : '1;
-    if (rd_any_edge < 0 && high != 0) rd_any_edge = edge_count;
-    if (rd_all_edge < 0 && (high & expected) == expected && (revision != 2 || enables_loaded)) rd_all_edge = edge_count;
+    if (rd_any_edge < 0 && high != 0) rd_any_edge = edge_number;
+    if (rd_all_edge < 0 && (high & expected) == expected && (revision != 2 || enables_loaded)) rd_all_edge = edge_number;
 
     if (revision == 1) begin
       if (rd_all_edge >= 0) begin
@@ -754,7 +789,7 @@ module cfu_tb;
         if (rd_ready_rise > 4 || (test_name == "core_reset" && rd_ready_rise > 2))
           sb.error($sformatf("chN_rd_ready rose %0d cycles after the core reset release, the specification gives three at most",
                              rd_ready_rise));
-      end else if (edge_count - release_edge > 8) begin
+      end else if (edge_number - release_edge > 8) begin
         rd_ready_judged = 1;
         rd_ready_rise   = 99;
         sb.error("chN_rd_ready did not rise after the core reset release");
@@ -770,7 +805,7 @@ module cfu_tb;
         if (rd_all_edge - load_edge > 4)
           sb.error($sformatf("the enabled channels' chN_rd_ready rose %0d cycles after d2d_rx_ready, the specification gives 4 at most",
                              rd_all_edge - load_edge));
-      end else if (edge_count - load_edge > 8) begin
+      end else if (edge_number - load_edge > 8) begin
         rd_ready_judged = 1;
         rd_ready_rise   = 99;
         sb.error("the enabled channels' chN_rd_ready did not rise after d2d_rx_ready");
@@ -781,6 +816,10 @@ module cfu_tb;
   // A disabled channel holds its valid and ready outputs at 0 and its data
   // outputs still, whatever its controller drives.
   function automatic void check_disabled_ports();
+    if (enables_pending) begin
+      note_pending_ports();
+      return;
+    end
     for (int ch = 0; ch < CHANNELS; ch++) begin
       if (sb.core_enable[ch]) begin
         held_since[ch] = -1;
@@ -798,6 +837,18 @@ module cfu_tb;
         sb.error($sformatf("the data outputs of disabled channel %0d changed at edge %0d, held since edge %0d",
                            ch, edge_count, held_since[ch]));
       end
+    end
+  endfunction
+
+  // Every channel was disabled up to the load, so each one's data outputs
+  // are still held from the core reset.
+  function automatic void note_pending_ports();
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      if (pending_high_edge[ch] < 0 && (cmd_valid[ch] !== 1'b0 || wr_valid[ch] !== 1'b0 || rd_ready[ch] !== 1'b0))
+        pending_high_edge[ch] = edge_count;
+      if (pending_change_edge[ch] < 0 && held_since[ch] >= 0 &&
+          (cmd_data[ch] !== held_cmd_data[ch] || wr_data[ch] !== held_wr_data[ch]))
+        pending_change_edge[ch] = edge_count;
     end
   endfunction
 
@@ -1107,6 +1158,7 @@ module cfu_tb;
       if (revision == 2 && word == ADDR_CHANNEL_ENABLE) begin
         channel_enable    = access.wdata[CHANNELS-1:0];
         enable_write_edge = edge_count;
+        enable_ack_time   = reg_rise_time[0];
       end
       return;
     end
@@ -1131,7 +1183,7 @@ module cfu_tb;
           sb.error($sformatf("CORE_STATUS reads %0d while the core running state was %0d", access.rdata[0], access.running_low));
         else if (access.in_reset_low && access.in_reset_high && access.rdata[0] !== 1'b0)
           sb.error("CORE_STATUS reads 1 during a core reset");
-        if (revision == 2) check_status_enables(access, reset_met);
+        if (revision == 2 && !enables_pending) check_status_enables(access, reset_met);
       end
       ADDR_CHANNEL_ENABLE: if (revision == 2 && access.rdata !== 32'(channel_enable))
                              sb.error($sformatf("CHANNEL_ENABLE reads %h, expected %h", access.rdata, channel_enable));
@@ -2723,6 +2775,176 @@ module cfu_tb;
   endtask
 
   // ==========================================================================
+  // Enable write against the load
+  // ==========================================================================
+
+  // Takes the enables that CORE_STATUS shows and judges the ports recorded
+  // since the load against them.
+  function automatic void settle_enables(logic [CHANNELS-1:0] enables);
+    if (!enables_pending) return;
+    enables_pending = 0;
+    sb.core_enable  = enables;
+    source.disabled = ~enables;
+    snapshot_enable = enables;
+
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      if (enables[ch]) begin
+        held_since[ch] = -1;
+        continue;
+      end
+      if (pending_high_edge[ch] >= 0)
+        sb.error($sformatf("disabled channel %0d had cmd_valid, wr_valid or rd_ready at 1 at edge %0d, after the load",
+                           ch, pending_high_edge[ch]));
+      if (pending_change_edge[ch] >= 0 && !held_reported[ch]) begin
+        held_reported[ch] = 1;
+        sb.error($sformatf("the data outputs of disabled channel %0d changed at edge %0d, held since edge %0d",
+                           ch, pending_change_edge[ch], held_since[ch]));
+      end
+    end
+
+    foreach (pending_edges[i])
+      if (!rd_ready_judged) judge_rd_ready(pending_rd_ready[i], pending_edges[i]);
+    pending_rd_ready.delete();
+    pending_edges.delete();
+  endfunction
+
+  localparam int ACK_BEFORE = 0;
+  localparam int ACK_WINDOW = 1;
+  localparam int ACK_AFTER  = 2;
+
+  // A core reset alone in mid-traffic, with a CHANNEL_ENABLE write that
+  // starts at the given offset (ns) from the release. The enables are set
+  // from CORE_STATUS, which is read before any inbound flit is sent.
+  task automatic window_core_reset(real offset, output int place, output bit took_new);
+    register_access      write;
+    logic [CHANNELS-1:0] previous;
+    logic [CHANNELS-1:0] next;
+    logic [CHANNELS-1:0] taken;
+    logic [31:0]         status;
+    real                 release_at;
+    real                 write_at;
+    int                  waited;
+    string               names [3];
+
+    previous = channel_enable;
+    do next = CHANNELS'(rng.next()); while (next == previous || next == '0);
+    write      = new(1'b1, ADDR_CHANNEL_ENABLE, 32'(next));
+    write.hold = rng.below(3);
+
+    // reset
+    generator = GENERATE_NONE;
+    @(posedge clk_core);
+    #0.2;
+    rst_core_n = 1'b0;
+    core_resets++;
+    repeat (2) @(posedge clk_reg);
+
+    // The release falls at a random point of a register cycle, so that the
+    // offsets do not all meet the same register edge.
+    release_at = real'(rng.range(5, 195)) / 10.0 + (offset < 0.0 ? -offset : 0.0);
+    write_at   = release_at + offset;
+    @(posedge clk_reg);
+    if (write_at < release_at) begin
+      #(write_at);
+      register_start(write);
+      #(release_at - write_at);
+      core_release_request = 1;
+    end else begin
+      #(release_at);
+      core_release_request = 1;
+      #(write_at - release_at);
+      register_start(write);
+    end
+    register_wait(write);
+    waited = 0;
+    while (!rx_running && waited < CONFIG_LOAD_CYCLES + 4) begin
+      @(posedge clk_reg);
+      waited++;
+    end
+    if (!rx_running) sb.error("d2d_rx_ready did not rise after the core reset");
+
+    // A CREDIT_WAIT write ahead of the read sends a later load, which must
+    // leave the enables as the first load set them.
+    write_register(ADDR_CREDIT_WAIT, 32'(credit_wait_value));
+    repeat (CONFIG_LOAD_CYCLES + 2) @(posedge clk_reg);
+
+    // where reg_ack rose
+    if (enable_ack_time < release_time)
+      place = ACK_BEFORE;
+    else if (enable_ack_time > load_time)
+      place = ACK_AFTER;
+    else
+      place = ACK_WINDOW;
+
+    read_register(ADDR_CORE_STATUS, status);
+    taken    = status[8 +: CHANNELS];
+    took_new = taken === next;
+    names    = '{"before the release", "in the window", "after d2d_rx_ready"};
+    $display("CHANNEL_ENABLE %h over %h: reg_ack %0.1f ns after the release, d2d_rx_ready at %0.1f ns, %s; CORE_STATUS %h",
+             next, previous, enable_ack_time - release_time, load_time - release_time, names[place], status);
+    case (place)
+      ACK_BEFORE: if (taken !== next)
+                    sb.error($sformatf("CORE_STATUS shows enables %h after a write of %h acknowledged before the release",
+                                       taken, next));
+      ACK_AFTER:  if (taken !== previous)
+                    sb.error($sformatf("CORE_STATUS shows enables %h after a write of %h acknowledged after d2d_rx_ready, the value before it was %h",
+                                       taken, next, previous));
+      default:    if (taken !== next && taken !== previous)
+                    sb.error($sformatf("CORE_STATUS shows enables %h after a write in the window, neither %h before it nor %h written",
+                                       taken, previous, next));
+    endcase
+    settle_enables(taken);
+    $display("chN_rd_ready rose %0d cycles after d2d_rx_ready", rd_ready_rise + release_edge + 1 - load_edge);
+  endtask
+
+  // CHANNEL_ENABLE writes swept from well before the release to after
+  // d2d_rx_ready, with traffic after each reset on the enables shown.
+  task automatic test_enable_window();
+    int  iterations;
+    int  counts [3];
+    int  window_old;
+    int  window_new;
+    int  place;
+    bit  took_new;
+    real window;
+    real offset;
+    require_revision_2();
+    if (!$value$plusargs("iterations=%d", iterations)) iterations = 16;
+    expect_enables(ENABLE_DEFAULT, "after power-on");
+    counts     = '{0, 0, 0};
+    window_old = 0;
+    window_new = 0;
+    window     = load_time - release_time;
+    enables_deferred = 1;
+    channel_traffic();
+    enable_register_traffic(600);
+
+    // The sweep runs from 120 ns ahead of the release, so that the first
+    // write is acknowledged before it, to 60 ns past the longest window seen.
+    for (int i = 0; i < iterations; i++) begin
+      offset = -120.0 + real'(i) * (window + 180.0) / real'(iterations - 1);
+      window_core_reset(offset, place, took_new);
+      counts[place]++;
+      if (place == ACK_WINDOW && took_new) window_new++;
+      if (place == ACK_WINDOW && !took_new) window_old++;
+      if (load_time - release_time > window) window = load_time - release_time;
+
+      channel_traffic();
+      enable_register_traffic(rng.range(400, 700));
+      expect_enables(sb.core_enable, "before the next core reset");
+    end
+
+    $display("enable writes: %0d acknowledged before the release, %0d in the window, %0d after d2d_rx_ready",
+             counts[ACK_BEFORE], counts[ACK_WINDOW], counts[ACK_AFTER]);
+    $display("in the window the core took the value before the write %0d times, the written value %0d times",
+             window_old, window_new);
+    if (counts[ACK_WINDOW] == 0)
+      sb.error("no CHANNEL_ENABLE write was acknowledged between the core reset release and d2d_rx_ready");
+    drain("after the enable writes");
+    read_all_registers(1);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2789,6 +3011,7 @@ module cfu_tb;
       "power_on":         test_power_on();
       "enable_registers": test_enable_registers();
       "all_disabled":     test_all_disabled();
+      "enable_window":    test_enable_window();
       default:        sb.error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
