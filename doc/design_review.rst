@@ -175,8 +175,8 @@ that read the requirements, the plan with the channel enable and the
 released specification. Five findings were fixed in the plan before the work
 started, and two more (E6, E7) below that cut. E8 to E14 were found during
 the work itself, by the checks named with them, E15 in the first recorded
-sign-off run, and E16 in a reading of which own checks had been seen to
-fail.
+sign-off run, and E16 and E17 in a reading of which own checks had been
+seen to fail and which rules of the specification no run exercised.
 
 ===== ======== ============================================ ============================================ ==========================================
 Item  Severity Failing case                                 Fix                                          Covered by
@@ -242,7 +242,7 @@ E13   low      The spare flip-flops count as new clock      They are excepted by
                sinks in the frozen clock-tree check.        flip-flops, with the reason.
 E14   medium   The 1.25 GHz grade's latest unoffset         Kept: the rise is coupling from signal       ``check-insertion`` on the ECO layout;
                flip-flops rose 1.6 ps to 348.8 ps of 350,   wires rerouted beside three unchanged trunk  ``clock-trace`` of both layouts (run
-               with no new sink on their path.              wires; the ECO keeps the released tree, and  021, section 5).
+               with no new sink on their path.              wires; the ECO keeps the released tree, and  021, section 7).
                                                             the limit is met.
 E15   medium   Seven fault commands read the 1.125 GHz      The commands name the 1.125 GHz grade, whose Sign-off ``faults`` of the 1.25 GHz ECO,
                grade's bench log, but a sign-off started    log they read; the RTL is the same for both  17 of 17 under ``GRADE=1250`` (run 020)
@@ -253,4 +253,9 @@ E16   low      The ECO netlist stage's own check of         ``check-eco-connecti
                drivers and open inputs had passed on both   of the stage script on the saved database    faults found on each grade's damaged
                grades but had never been seen to fail.      and on a copy with an open spare input and   database (run 021).
                                                             a second driver on a tie net.
+E17   medium   No run wrote CHANNEL_ENABLE between the core The ``enable_window`` run sweeps the write   ``eco-bench`` and ``eco-bench-netlist`` on
+               reset's release and ``d2d_rx_ready``, where  across the window over 16 core resets and    both grades, 9 runs (run 021); the run
+               the specification allows either value, and   judges the ports once CORE_STATUS shows the  fails on a CORE_STATUS that reports the
+               the bench flagged any such write as an       value taken.                                 register in place of the core's copy.
+               error.
 ===== ======== ============================================ ============================================ ==========================================

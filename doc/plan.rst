@@ -1599,7 +1599,17 @@ power_on          both reset orders at power-on
 enable_registers  CHANNEL_ENABLE, CORE_STATUS and DROP_DISABLED read back,
                   core loads of several enable sets
 all_disabled      every channel disabled, DROP_DISABLED saturating
+enable_window     16 core resets, each with a CHANNEL_ENABLE write whose
+                  ``reg_ack`` falls before the release, between the release and
+                  ``d2d_rx_ready`` or after it; CORE_STATUS must show the value
+                  that the specification's table gives (either one in the
+                  window), and the ports and traffic must follow it
 ================= ==============================================================
+
+In enable_window the bench learns the enables of a load only from
+CORE_STATUS, so it sends no inbound flit between the core reset and that
+read, keeps the port samples of those cycles, and judges them once the value
+is known. The run fails if no write falls in the window.
 
 A bench may hold twelve runs, which the released runs fill, so the new runs
 are the sign-off configuration's extra bench. The sign-off command counts
