@@ -71,7 +71,7 @@ Runs 001 to 012 and 016 are the 1.125 GHz grade, and runs 013 to 015 the
 1.25 GHz grade at commit eac03f0, and its second and third are the 1.125
 GHz and the 1.25 GHz grade at commit a2d62b0. Runs 018 to 021 are ECO 1,
 in each pair the 1.125 GHz grade first; run 021 holds the release runs of
-release 1.2, both at commit 0f2e030. Run 018's setup figures are those of
+release 1.2, two rounds at commits 0f2e030 and 4929fa0 with equal figures. Run 018's setup figures are those of
 its worst class, the ``chN_wr_ready`` inputs, timed without wires (the
 released netlists read -65.7 and -85.2 ps so), and its areas those of the
 patched RTL's netlists. Run 019's global-route rows are after repair,
