@@ -5,14 +5,11 @@ Run 021: release 1.2 (ECO 1)
 1 Run
 ================================================================================
 
-Release 1.2 is ECO 1 on both grades and is commit 0f2e030, the commit on
-which both release runs below were made. Its changes since commit
-a55f328, the last that the recorded runs of run 020 used (its layouts are
-those of commit b37ef2a), touch the README, the documents in doc/ and the
-run records only. Each grade was run on a clean clone of that commit whose build folder
-started empty, with an empty home folder and only the tool paths in the
-environment, as one command, one grade after the other, so that one
-sign-off run ran at a time::
+Release 1.2 is ECO 1 on both grades and is commit 4929fa0. The release
+runs were made in two rounds on clean clones whose build folders started
+empty, with an empty home folder and only the tool paths in the
+environment, each grade as one command, one grade after the other, so that
+one sign-off run ran at a time::
 
     make signoff ECO=1 RELEASE=1 SIGNOFF_JOBS=8                (1.125 GHz)
     make signoff ECO=1 GRADE=1250 RELEASE=1 SIGNOFF_JOBS=8     (1.25 GHz)
@@ -22,14 +19,23 @@ grade's released layout from ``rtl/`` and checked its final DEF against the
 release digest, ran the three ECO stages on it, merged the GDS, wrote and
 read back the views, ran the sign-off command with the release bars, which
 also compare the figures with the configuration's rows of
-runs/signoff.csv, and then every own check, the ECO's eight bench runs on
+runs/signoff.csv, and then every own check, the ECO's extra bench runs on
 the patched RTL and on the final netlist among them.
+
+The first round was made at commit 0f2e030, whose changes since commit
+a55f328, the last that the recorded runs of run 020 used (its layouts are
+those of commit b37ef2a), touch the README, the documents in doc/ and the
+run records only (sections 2 and 3). The ECO's extra bench then gained the
+enable-window run (section 4), and the second round was made at commit
+4929fa0, which holds it (section 5). The changes between the two commits
+are that run, two own checks outside the release runs (sections 6 and 7)
+and documents; none is an input of a layout stage.
 
 An earlier release run of the 1.125 GHz grade, on a clean clone of commit
 b155276, was cut off by a restart of the machine during the sign-off
 command and gave no verdict; it is not counted here.
 
-2 The 1.125 GHz grade
+2 First round, 1.125 GHz grade
 ================================================================================
 
 The command ended with all 15 steps passed (the sign-off run and 14 own
@@ -53,10 +59,10 @@ schedule, hold buffers 5.87%, SLVT 8.90%, 20 chains of 810 or 811 with 800
 spares and 80 spare flip-flops on no chain, no unknown sample in the RTL or
 the netlist (with the disabled channels' inputs driven unknown), 20 chains
 shifted without error, the released final DEF equal to release 1.0's
-(digest 0ee502fed7d1), and the eight ECO runs passed on the RTL and, in
+(digest 0ee502fed7d1), and the eight ECO runs of that commit passed on the RTL and, in
 four states, on the final netlist (206 s).
 
-3 The 1.25 GHz grade
+3 First round, 1.25 GHz grade
 ================================================================================
 
 The command ended with all 15 steps passed in 3,954 s: about 12 minutes
@@ -80,14 +86,86 @@ The own checks gave insertion 348.8 ps at SS, skew 58.9 ps at SS and 44.5
 ps at FF, offsets within 9.0 ps of the schedule, hold buffers 5.53%, SLVT
 10.77%, the floorplan and scan check passed, no unknown sample in the RTL
 or the netlist, 20 chains shifted without error, the released final DEF
-equal to release 1.1's (digest 56b49dcfe02f), and the eight ECO runs
-passed on the RTL and on the final netlist (158 s).
+equal to release 1.1's (digest 56b49dcfe02f), and the eight ECO runs of
+that commit passed on the RTL and on the final netlist (158 s).
 
 Both grades' ECO layouts therefore ended SIGNOFF PASS with the release bars
 and every own check from the same commit, and each grade's released final
 DEF was rebuilt from ``rtl/`` to its release digest in the same run.
 
-4 The netlist stage's connection check on a bad database
+4 The enable-window run
+================================================================================
+
+After the first round, the ECO's extra bench gained a ninth run,
+``+test=enable_window +seed=29`` (commit 4929fa0). It resets the core alone
+16 times, each time with a CHANNEL_ENABLE write that starts at an offset
+from the core reset's release swept from 120 ns before it to 60 ns past the
+longest release-to-``d2d_rx_ready`` time seen, and classes the write by
+where its ``reg_ack`` rose. CORE_STATUS must then show the written value
+for a write acknowledged before the release, the value before the write for
+one acknowledged after ``d2d_rx_ready``, and one of the two in between.
+The bench sends no inbound flit before that read, judges the ports of the
+cycles since the load once CORE_STATUS has given the enables, and then runs
+traffic to all 12 channels on them. At seed 29 the run printed::
+
+    CHANNEL_ENABLE f2d over fe5: reg_ack 33.0 ns after the release, d2d_rx_ready at 76.9 ns, in the window; CORE_STATUS 000f2d01
+    CHANNEL_ENABLE ccc over 292: reg_ack 78.3 ns after the release, d2d_rx_ready at 82.2 ns, in the window; CORE_STATUS 00029201
+    enable writes: 6 acknowledged before the release, 4 in the window, 6 after d2d_rx_ready
+    in the window the core took the value before the write 1 times, the written value 3 times
+
+The run fails if no write falls in the window, and it did so with
+``+iterations=2`` (``no CHANNEL_ENABLE write was acknowledged between the
+core reset release and d2d_rx_ready``). With CORE_STATUS bits 19:8 taken from the configuration
+word of the latest load in place of the core's copy (one line of the
+patched copy of ``cfu_regs_core.sv`` edited), it ended::
+
+    ERROR edge 18439: disabled channel 1 had cmd_valid, wr_valid or rd_ready at 1 at edge 17635, after the load
+    BENCH FAIL: 7 errors by edge 18440
+
+The released runs on the frozen RTL and the other eight ECO runs gave the
+same log lines (warnings left out) with and without the change to the
+bench. ``make ECO=1 eco-bench`` and ``make ECO=1 eco-bench-netlist``
+passed 9 of 9 runs on the patched RTL and on each grade's final ECO
+netlist (the 1.125 GHz one built in the working tree, the 1.25 GHz one that
+of the first round's clone), and the sign-off command's bench, coverage,
+mutants and
+faults passed for ``cfu_eco1`` with the nine runs (``signoff run
+signoff/cfu_eco1.toml --only bench,coverage,mutants,faults``): coverage
+100% of lines and branches, faults 17 of 17. No fault of the sign-off
+configuration is aimed at the new run.
+
+5 Second round, commit 4929fa0
+================================================================================
+
+1.125 GHz grade: the command ended with all 15 steps passed in 4,535 s,
+3,191 s of it in the sign-off run, which shared the machine with the
+enable-window checks of section 4 in its first minutes. The own checks
+ran the nine ECO runs on the patched RTL and on the final netlist (296 s).
+The last lines of the sign-off run read::
+
+    PASS  faults       17 of 17 items passed, 386 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS cfu_eco1: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+Every figure of the sign-off report equals that of the first round but the
+simulator's time, and so does every own check's.
+
+1.25 GHz grade, started once the 1.125 GHz grade's command had ended: all
+15 steps passed in 4,529 s, 3,240 s of it in the sign-off run, and the own
+checks ran the nine ECO runs on the final netlist in 213 s. The sign-off
+run ended::
+
+    PASS  faults       17 of 17 items passed, 312 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS cfu_1250_eco1: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+Again every figure equals that of the first round but the simulator's time.
+Both grades' ECO layouts therefore ended SIGNOFF PASS with the release bars
+and every own check from commit 4929fa0 as well, with the nine ECO runs,
+and each grade's released final DEF was rebuilt to its release digest in
+the same run.
+
+6 The netlist stage's connection check on a bad database
 ================================================================================
 
 The ECO netlist stage ends with its own check that every signal net with a
@@ -104,7 +182,7 @@ databases of both release clones, with the same result for each grade::
     eco: spare_0_nand2/A is not connected
     test: damaged database: the check stopped: 2 connection faults after the netlist change
 
-5 Insertion at the latest unoffset flip-flops, 1.25 GHz
+7 Insertion at the latest unoffset flip-flops, 1.25 GHz
 ================================================================================
 
 Run 020 left untraced why the latest unoffset flip-flops of the 1.25 GHz
@@ -141,7 +219,7 @@ registers, which is why their window widened from 36.5 to 37.1 ps. No fix
 was tried: the ECO keeps the released tree, and both margins stay inside
 their limits.
 
-6 The tool row retried
+8 The tool row retried
 ================================================================================
 
 The pending row ``early/cfu_1250:exceptions:paths`` was tried again with
@@ -152,27 +230,28 @@ and is unchanged::
     fail paths: 1 of 12 exceptions match no path in any mode: set_max_delay at constraints/cfu_func.sdc:158 [open: tool: ...]
     SIGNOFF PARTIAL cfu_1250 (not signed off): 3 passed; open: exceptions; ...
 
-7 Continuous integration
+9 Continuous integration
 ================================================================================
 
-``.ci/run`` ran on a clean clone of commit 898a5c2, which holds this record
-and the two checks of sections 4 and 5, with an empty home folder, after
-both release runs had ended. It passed its 4 steps in 549 s: the design
+``.ci/run`` ran on clean clones with an empty home folder. At commit
+898a5c2, after the first round, it passed its 4 steps in 549 s: the design
 files in 1 s, synthesis to equivalence with the bench checks beside it in
 134 s, the early runs of both grades with the 1.25 GHz grade's checks in
 259 s, and ECO 1's bench, coverage, mutant, lock and design checks in 154
-s. The early run of the 1.25 GHz grade on its synthesized netlist gave the
-tool row of section 6 again, which its pending row keeps open.
+s. At commit 54b6f37, with the nine ECO runs and beside the second round's
+1.25 GHz sign-off run, it passed in 601 s (151, 276 and 172 s for the last
+three steps). The early run of the 1.25 GHz grade on its synthesized
+netlist gave the tool row of section 8 again in both, which its pending row
+keeps open.
 
-8 Not checked
+10 Not checked
 ================================================================================
 
-The eight ECO bench runs count in the sign-off command's coverage and
-mutants only, so the own checks run them; the window of the specification,
-section 8.3, in which a write to CHANNEL_ENABLE may or may not reach the
-core, is exercised by no run. The decoder loop stays the worst setup path
-of both ECO layouts, as in run 020. Neither the connection check's test
-nor the clock trace is part of the release runs, which were made on the
-commit before them; both were run on the release clones' databases as they
-stood. The sign-off DRC judges its draw of the die's windows, as in the
-earlier releases.
+The nine ECO bench runs count in the sign-off command's coverage and
+mutants only, so the own checks run them. The enable-window run puts 4 of
+its 16 writes in the window at its one seed, and no fault of the sign-off
+configuration is aimed at it. The decoder loop stays the worst setup path
+of both ECO layouts, as in run 020. Neither the connection check's test nor
+the clock trace is part of the release runs; both were run on the first
+round's databases as they stood. The sign-off DRC judges its draw of the
+die's windows, as in the earlier releases.
