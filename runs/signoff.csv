@@ -59,6 +59,26 @@ cfu_1250_eco1,setup_slack_ns,0.028432
 cfu_1250_eco1,synth_cells,55096
 cfu_1250_eco1,timed_endpoints,77008
 cfu_1250_eco1,wire_length_um,1.28077e+06
+cfu_1250_eco2,bench_cmd_latency_max,5
+cfu_1250_eco2,bench_cycles,6341
+cfu_1250_eco2,bench_read_latency_max,6
+cfu_1250_eco2,bench_read_lines_per_8_cycles,3
+cfu_1250_eco2,bench_rx_cycles_per_flit,8
+cfu_1250_eco2,bench_tx_cycles_per_flit,8
+cfu_1250_eco2,bench_write_lines_per_8_cycles,3
+cfu_1250_eco2,cell_area_um2,12133.4
+cfu_1250_eco2,core_area_um2,56753.3
+cfu_1250_eco2,die_area_um2,58039.5
+cfu_1250_eco2,excepted_endpoints,154
+cfu_1250_eco2,exceptions,12
+cfu_1250_eco2,hold_slack_ns,0.004397
+cfu_1250_eco2,max_delays_ns,0.8
+cfu_1250_eco2,period_ns,0.8
+cfu_1250_eco2,power_mw,184.124
+cfu_1250_eco2,setup_slack_ns,0.028432
+cfu_1250_eco2,synth_cells,52960
+cfu_1250_eco2,timed_endpoints,77008
+cfu_1250_eco2,wire_length_um,1.28094e+06
 cfu_eco1,bench_cmd_latency_max,5
 cfu_eco1,bench_cycles,5706
 cfu_eco1,bench_read_latency_max,6
