@@ -284,9 +284,9 @@ F1    high     Layouts are not kept, so the start is a      Release 1.2's netlis
                cells.
 F2    medium   Applying ECO 2's patch to ECO 1's RTL copy   ``ECO=2`` makes its own copy in              ``make signoff ECO=1`` after an ``ECO=2``
                puts revision 3 where release 1.2's          ``build/eco2_src/`` and applies both         build in the same checkout, still
-               synthesis and equivalence read it, so 1.2    patches there. ECO 1's copy holds ECO 1's    matching release 1.2's digests.
-               resynthesizes with reset value 0 and ID 3,   patch only.
-               or its equivalence fails on 24 reset values.
+               synthesis and equivalence read it, so 1.2    patches there. ECO 1's copy holds ECO 1's    matching release 1.2's digests, and
+               resynthesizes with reset value 0 and ID 3,   patch only.                                  ``make ECO=1 check-eco-release`` in each
+               or its equivalence fails on 24 reset values.                                              ECO 2 release run (run 025).
 F3    medium   Every data and valid input is captured in a  The check is worded as ECO 1's: each         Power-on run with no write, on the RTL and
                flip-flop before any logic, so with every    disabled read port's input capture           in four states on the final netlist
                controller's inputs unknown the disabled     flip-flops may hold unknowns, and nothing    (``make ECO=2 xcheck``).
@@ -301,9 +301,9 @@ F4    low      With 0x7FF loaded and a register reset alone The core enables a c
                last register reset" fires on the correct
                design.
 F5    low      The mutant check of ECO 1's release run      The main bench's ``registers`` run writes    ECO 1's mutant check, which must catch
-               caught 29 of 30. Mutant 9, with              CHANNEL_ENABLE on revision 2 and later and   mutant 9.
-               ``local_done && access_write`` of            checks its effect.
-               ``channel_enable_write`` stuck at 0, lived,
+               caught 29 of 30. Mutant 9, with              CHANNEL_ENABLE on revision 2 and later and   mutant 9; ECO 2's release runs caught 30
+               ``local_done && access_write`` of            checks its effect.                           of 30 with the main bench alone (run
+               ``channel_enable_write`` stuck at 0, lived,                                               025).
                because extra benches do not count at a
                release and no run of the main bench wrote
                CHANNEL_ENABLE.

@@ -467,14 +467,15 @@ Grade       Mask layers changed from release 1.2
 The changed nets lie near the register block at the east end, beside the
 entry of the clk_core trunk. The mean clock arrival at the port registers
 at SS, by sign-off's clocks check, is given in the next table for release
-1.2 (run 020) and release 1.3 (run 024). A top that balanced its clock to
-release 1.2 should check its port paths again against the 1.3 views.
+1.2 (run 020) and release 1.3 (run 025, the release runs). The arrivals
+move by 0.1 ps at most. A top that balanced its clock to release 1.2
+should still check its port paths against the 1.3 views.
 
 =========== ==================== ====================
 Grade       Release 1.2, ps      Release 1.3, ps
 =========== ==================== ====================
-1.125 GHz   310.5                .
-1.25 GHz    317.3                .
+1.125 GHz   310.5                310.5
+1.25 GHz    317.3                317.4
 =========== ==================== ====================
 
 9.2 Reset order and firmware

@@ -1763,29 +1763,30 @@ its effect (finding F5).
 
 The new runs join the ECO 1 runs in the extra bench of
 ``signoff/cfu_eco2_block.toml``. They are listed in the next table with
-their results on the patched RTL (``make ECO=2 eco-bench``, run 024); they
-have not yet run on the final netlists.
+their results on the patched RTL (``make ECO=2 eco-bench``, run 024) and
+in four states on each grade's final netlist (``make ECO=2
+eco-bench-netlist``, own checks of the release runs, run 025).
 
 ============================== ============================================== ===== ========
 Run                            Drives and checks                              RTL   Netlists
 ============================== ============================================== ===== ========
-power-on, no write             both resets released with no write and every   pass  not run
+power-on, no write             both resets released with no write and every   pass  pass
                                controller's inputs unknown and random, then
                                every channel disabled, requests counted in
                                DROP_DISABLED, no ``chN_rd_ready`` and
                                CORE_STATUS bits 19:8 at 0
-core released before the write every channel disabled until the core is       pass  not run
+core released before the write every channel disabled until the core is       pass  pass
                                reset again after the write, then the written
                                enables
-register reset, no write       a register reset alone in mid-traffic that     pass  not run
+register reset, no write       a register reset alone in mid-traffic that     pass  pass
                                leaves the core's enables, and a core reset
                                after it that disables every channel
-register reset and write       as above, with a write before the core reset   pass  not run
+register reset and write       as above, with a write before the core reset   pass  pass
                                whose value the core then takes
-reset values                   ID 0x43465503 and CHANNEL_ENABLE 0 read back   pass  not run
+reset values                   ID 0x43465503 and CHANNEL_ENABLE 0 read back   pass  pass
                                after power-on and after a register reset
                                alone
-enable_window, more seeds      the write window of the specification,         pass  not run
+enable_window, more seeds      the write window of the specification,         pass  pass
                                section 8.3, at further seeds
 ============================== ============================================== ===== ========
 

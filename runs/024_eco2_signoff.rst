@@ -145,3 +145,22 @@ xcheck`` and ``make ECO=2 xcheck``) passed on the RTL and the synthesized
 netlist of each revision; on revision 3 it also starts the core with no
 write and every controller unknown, and it failed as it should with one
 request's opcode made unknown.
+
+4 1.25 GHz grade
+================================================================================
+
+The recorded run of the 1.25 GHz grade (``make ECO=2 GRADE=1250 RECORD=1
+signoff-run`` on the layout of run 023) was started at commit 161d300,
+whose bench holds the model fix of section 3; the later commits up to
+a9aecd9 change documents only. Its figures reached runs/signoff.csv
+(committed as a9aecd9)::
+
+    setup_slack_ns 0.028432, hold_slack_ns 0.004397, power_mw 184.124,
+    bench_cycles 6341, cell_area_um2 12133.4, wire_length_um 1.28094e+06
+
+Its report and log were kept only in the build folder, which the machine's
+restart emptied, so this run's verdict is not on record. Setup and hold
+equal ECO 1's at this grade (run 020: +28.4 and +4.4 ps), the wire length
+is 170 um longer, and power is 1.2 mW lower with the revision 3 workload.
+The release run of run 025, which compares its figures with these rows,
+gives the grade's ECO 2 sign-off verdict.

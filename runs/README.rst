@@ -63,6 +63,14 @@ Run   Record                            Stage       WNS ps  TNS ps  Hold   Overf
 020   ``020_eco1_signoff.rst``          sign-off    +28.4   0       +4.4   .        0     12,133
 021   ``021_release_1_2.rst``           sign-off    +32.7   0       +7.1   .        0     12,168
 021   ``021_release_1_2.rst``           sign-off    +28.4   0       +4.4   .        0     12,133
+022   ``022_eco2_synthesis.rst``        synthesis   +1      .       .      .        .     8,587
+022   ``022_eco2_synthesis.rst``        synthesis   +1      .       .      .        .     8,614
+023   ``023_eco2_layout.rst``           ECO         +24.3   0       +10.5  .        0     12,168
+023   ``023_eco2_layout.rst``           ECO         +18.6   0       +7.4   .        0     12,133
+024   ``024_eco2_signoff.rst``          sign-off    +32.7   0       +7.1   .        0     12,168
+024   ``024_eco2_signoff.rst``          sign-off    +28.4   .       +4.4   .        .     12,133
+025   ``025_release_1_3.rst``           sign-off    +32.7   0       +7.1   .        0     12,168
+025   ``025_release_1_3.rst``           sign-off    +28.4   0       +4.4   .        0     12,133
 ===== ================================= =========== ======= ======= ====== ======== ===== ========
 
 Runs 001 to 012 and 016 are the 1.125 GHz grade, and runs 013 to 015 the
@@ -71,7 +79,12 @@ Runs 001 to 012 and 016 are the 1.125 GHz grade, and runs 013 to 015 the
 1.25 GHz grade at commit eac03f0, and its second and third are the 1.125
 GHz and the 1.25 GHz grade at commit a2d62b0. Runs 018 to 021 are ECO 1,
 in each pair the 1.125 GHz grade first; run 021 holds the release runs of
-release 1.2, two rounds at commits 0f2e030 and 4929fa0 with equal figures. Run 018's setup figures are those of
+release 1.2, two rounds at commits 0f2e030 and 4929fa0 with equal figures.
+Runs 022 to 025 are ECO 2, in the same order; run 025 holds the release runs of release 1.3. Run 022's slack is synthesis's
+own estimate, and its areas those of the netlists with both patches, which
+the layout does not take. Run 024's second row holds the figures that the
+recorded 1.25 GHz run wrote to runs/signoff.csv, whose verdict and report
+were lost (run 024, section 4). Run 018's setup figures are those of
 its worst class, the ``chN_wr_ready`` inputs, timed without wires (the
 released netlists read -65.7 and -85.2 ps so), and its areas those of the
 patched RTL's netlists. Run 019's global-route rows are after repair,
