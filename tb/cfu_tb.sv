@@ -1989,6 +1989,9 @@ module cfu_tb;
     reg_release_request = 1;
     register_wait(first);
     read_register(ADDR_SCRATCH, data);
+    // CHANNEL_ENABLE's reset value, which the revision read from the ID sets:
+    // a design whose ID names another revision than its reset value fails here
+    read_register(ADDR_CHANNEL_ENABLE, data);
     repeat (CONFIG_LOAD_CYCLES + 8) @(posedge clk_reg);
 
     // counters kept, traffic going on
