@@ -270,7 +270,8 @@ F1 to F4 come from that design review of the ECO 2 plan and were fixed in
 the plan before the work started. The spare cells near the register block,
 hold on the new clk_reg paths and the clock margins of the 1.25 GHz grade
 were worked through in the same review and found sound. F5 was found in the
-mutant check of ECO 1's release run, and F6 to F8 in the work itself.
+mutant check of ECO 1's release run, F6 to F8 in the work itself, and F9
+in the fault check of ECO 1's release run after release 1.3 (run 025).
 
 ===== ======== ============================================ ============================================ ==========================================
 Item  Severity Failing case                                 Fix                                          Covered by
@@ -322,4 +323,10 @@ F8    low      The router removes the whole released wire   None in a metal-only
                wires of nearby nets, so masks above M4      given in the integration notes, and timing   M8, M9, V7 and V8 (run 023).
                change and 20 (17) nets are rerouted for 14  and the clock figures were read again.
                changed.
+F9    medium   The bench takes the revision from the ID,    The ``reg_reset`` run of the main bench      ECO 1's fault ``id_revision``, caught by
+               so ECO 1's RTL with an ID of revision 3      reads CHANNEL_ENABLE after the register      that run (run 025, section 6).
+               passed the main bench as revision 3: no      reset, against the reset value of the
+               main-bench run read CHANNEL_ENABLE's reset   revision that the ID names.
+               value, and the fault lived in ECO 1's
+               release run at 1.25 GHz.
 ===== ======== ============================================ ============================================ ==========================================

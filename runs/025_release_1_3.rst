@@ -174,3 +174,56 @@ The early run of the 1.25 GHz grade on its synthesized netlist (``signoff
 run signoff/cfu_1250.toml --early``) was made again with sign-off command
 1.6d: ``exceptions`` still finds the ``scan_out`` bound matching no path
 before the chains are stitched, so its tool row stays in signoff/pending.
+
+5 Release 1.2 again at 1.25 GHz, after ECO 2 in the same checkout
+================================================================================
+
+In the 1.25 GHz clone, after its ECO 2 release run,
+``make signoff ECO=1 GRADE=1250 RELEASE=1 SIGNOFF_JOBS=8`` ran release
+1.2's configuration with the bench of commit a9aecd9. It found ECO 1's
+layout up to date and equal to release 1.2's digests, and ended in 3,425 s
+with 15 of 16 steps passed::
+
+    FAIL  faults       16 of 17 items passed, 407 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL cfu_1250_eco1 (not signed off): 30 passed; failed: faults; not applicable: antenna, rebuilt, levels
+
+Every other check passed, ``record`` among them, and the mutant check at
+the release caught 30 of 30 and 20 of 20 with the main bench alone, so
+survivor 9 of run 021 is now caught at a release. The fault that lived is
+``id_revision``, ECO 1's RTL with the ID reading revision 3: the bench
+selects the revision by the ID, so it took that design for revision 3,
+wrote CHANNEL_ENABLE before the core's release as revision 3 asks, and no
+main-bench run read CHANNEL_ENABLE's reset value (the workload of that
+run took 6,341 cycles, as revision 3's does). The ECO 2 bench's
+``failsafe_registers`` run reads it, but it is no main-bench run and not in
+ECO 1's configuration.
+
+The ``reg_reset`` run of the main bench now reads CHANNEL_ENABLE after the
+register reset, where the model expects the reset value of the revision
+that the ID names (section 6).
+
+6 The reset-value read in the main bench
+================================================================================
+
+Commit 4d973cf adds the read of CHANNEL_ENABLE after the register reset of
+the ``reg_reset`` run; the bench and model are otherwise those of release
+1.3. With it, the sign-off command's checks alone (``--only``, each with
+its own output folder) gave:
+
+=================== ====================== ================================
+Configuration       Checks                 Result
+=================== ====================== ================================
+``cfu_1250_eco1``   faults                 17 of 17
+``cfu_eco1``        bench, faults          17 of 17, 17 of 17
+``cfu_eco2``        bench, coverage,       17 of 17, 100% and 100%,
+                    faults                 18 of 18
+``cfu``             bench                  17 of 17, 5,841 cycles
+``cfu_1250_eco2``   bench                  17 of 17, 6,341 cycles
+=================== ====================== ================================
+
+``id_revision`` is now caught by the ``reg_reset`` run::
+
+    ERROR edge 2478: CHANNEL_ENABLE reads 00000fff, expected 000
+
+The read lies outside the workload run, so no workload length changed.
