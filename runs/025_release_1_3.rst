@@ -227,3 +227,22 @@ Configuration       Checks                 Result
     ERROR edge 2478: CHANNEL_ENABLE reads 00000fff, expected 000
 
 The read lies outside the workload run, so no workload length changed.
+
+The same command was then run again in the same clone at commit 4d973cf
+(the clone taken forward by ``git pull``, which brought the read and
+documents only), and ended SIGNOFF PASS in 3,494 s with all 16 steps
+passed::
+
+    PASS  faults       17 of 17 items passed, 349 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS cfu_1250_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+Mutants at the release bars: 30 of 30 and 20 of 20. Setup +28.4 ps and hold
++4.4 ps as in run 021, power 185.0 mW (185.3 recorded) with the workload at
+6,016 cycles, IR drop 2.66%; ECO 1's netlists and final DEF equal release
+1.2's digests (f2e588f22d82, 20e3667aded7, 717e886233c5) and the released
+grade's final DEF equals release 1.1's (56b49dcfe02f), after both ECO 2
+builds in that checkout. ECO 1's nine extra runs passed on the RTL and on
+the final netlist. No such run of release 1.2's configuration was made at
+1.125 GHz, where the workload is 2.4% longer than its recorded row
+(section 4).
