@@ -60,8 +60,15 @@ LIMITS_FILE := signoff/$(SIGNOFF_NAME).limits.toml
 # ECO=2 selects ECO 2 (fail-safe channel enable), a metal-only change of ECO
 # 1's final layout (release 1.2). Its RTL is a copy of its own, with ECO 1's
 # patch and then its own applied, so that ECO 1's copy only ever holds ECO 1.
+#
+# ECO=3 selects ECO 3 (register-block handshakes that either reset returns
+# to idle). It runs ECO 1's three stages again on the grade's released layout
+# (release 1.0 or 1.1), with the RTL of all three patches, so that its layout
+# holds ECO 1, ECO 2 and ECO 3 as one netlist change; its stage files keep
+# the names that ECO 1's scripts give them. It needs neither ECO 1's nor
+# ECO 2's layout.
 ECO ?=
-ECOS := 1 2
+ECOS := 1 2 3
 ECO_SOURCE := build/eco$(or $(ECO),1)_src
 
 ifneq ($(ECO),)
@@ -73,11 +80,16 @@ ECO_PATCH           := eco/eco1_channel_enable.patch
 RELEASED_BUILD      := $(GRADE_BUILD)
 RELEASED_LAYOUT_DIR := $(GRADE_BUILD)/pnr
 RELEASED_SYNTH_NET  := $(GRADE_BUILD)/synth/cfu_synth.v
-else
+else ifeq ($(ECO),2)
 ECO_PATCH           := eco/eco1_channel_enable.patch eco/eco2_failsafe_enable.patch
 RELEASED_BUILD      := $(GRADE_BUILD)/eco1
 RELEASED_LAYOUT_DIR := $(GRADE_BUILD)/eco1/pnr
 RELEASED_SYNTH_NET  := $(GRADE_BUILD)/eco1/synth/cfu_synth.v
+else
+ECO_PATCH           := eco/eco1_channel_enable.patch eco/eco2_failsafe_enable.patch eco/eco3_reset_handshakes.patch
+RELEASED_BUILD      := $(GRADE_BUILD)
+RELEASED_LAYOUT_DIR := $(GRADE_BUILD)/pnr
+RELEASED_SYNTH_NET  := $(GRADE_BUILD)/synth/cfu_synth.v
 endif
 DESIGN_FILE         := $(basename $(DESIGN_FILE))_eco$(ECO).json
 SIGNOFF_NAME        := $(SIGNOFF_NAME)_eco$(ECO)
@@ -318,7 +330,8 @@ FINAL_STAGE   := 10_final
 
 # An ECO's stages replace the released ones. The first reads the released
 # layout's final database and netlist, which a make call without ECO builds.
-ifeq ($(ECO),1)
+# ECO 3 runs the same stages.
+ifneq ($(filter 1 3,$(ECO)),)
 11_eco1_netlist.script   := flow/eco1_netlist.tcl
 12_eco1_route.script     := flow/eco1_route.tcl
 13_eco1_final.script     := flow/eco1_finish.tcl
@@ -597,7 +610,7 @@ FLOORPLAN_DEF := $(LAYOUT_DIR)/2_scan_swap.def
 CHECKED_DEF   := $(LAYOUT_DIR)/4_place.def
 SPARE_LIST    :=
 USED_SPARES   :=
-else ifeq ($(ECO),1)
+else ifneq ($(filter 1 3,$(ECO)),)
 FLOORPLAN_DEF := $(RELEASED_LAYOUT_DIR)/2_scan_swap.def
 CHECKED_DEF   := $(LAYOUT_DIR)/$(FINAL_STAGE).def
 SPARE_LIST    := $(LAYOUT_DIR)/11_eco1_netlist.spares.csv
@@ -644,7 +657,7 @@ ECO_BENCH_PERIOD := +period_ns=$(call design_value,["clocks"][0]["period_ns"])
 # $(call eco_bench_runs,NAME,RUN): each run of every extra bench block, failing
 # on a run that does not end with BENCH PASS
 define eco_bench_runs
-@test -n "$(ECO)" || { echo "FAIL: the ECO's runs need ECO=1 or ECO=2"; exit 1; }
+@test -n "$(ECO)" || { echo "FAIL: the ECO's runs need ECO=1, 2 or 3"; exit 1; }
 mkdir -p $(ECO_BENCH_DIR)
 python3 -c 'import tomllib; print("\n".join(run for block in tomllib.load(open("signoff/cfu_eco$(ECO)_block.toml", "rb"))["extra_bench"] for run in block["plusargs"]))' \
     > $(ECO_BENCH_DIR)/$(1).runs
@@ -758,7 +771,7 @@ check-bad-inputs:
 	    --out design_1250.json --check)
 	@$(call expect_failure,scripts/check_floorplan.py --floorplan build/pnr/2_scan_swap.def \
 	    --placed build/pnr/4_place.def --spares tests/cases/spares_on_chain.csv > /dev/null)
-	$(if $(filter 1,$(ECO)),@$(MAKE) --no-print-directory check-eco-connection)
+	$(if $(filter 1 3,$(ECO)),@$(MAKE) --no-print-directory check-eco-connection)
 	$(if $(filter 2,$(ECO)),@$(MAKE) --no-print-directory check-mask-layers-fault)
 
 # The ECO netlist stage's connection check, read from its script, passes the
@@ -864,7 +877,7 @@ check-released-place: $(SYNTH_NET) $(LAYOUT_DIR)/4_place.odb scripts/def_digest.
 ifeq ($(ECO),)
 check-released-def: $(LAYOUT_DIR)/10_final.odb scripts/def_digest.py
 	python3 scripts/def_digest.py check --digest $(RELEASED_DIGESTS) --file final.def=$(LAYOUT_DIR)/final.def
-else ifeq ($(ECO),1)
+else ifneq ($(filter 1 3,$(ECO)),)
 check-released-def: released-layout scripts/def_digest.py
 	python3 scripts/def_digest.py check --digest $(RELEASED_DIGESTS) --file final.def=$(RELEASED_LAYOUT_DIR)/final.def
 else
