@@ -417,6 +417,7 @@ module cfu_tb;
   int     core_resets          = 0;
   bit     rx_running           = 1'b0;
   bit     load_checked         = 1'b1;
+  bit     report_loads         = 1'b1;
   longint rd_ready_rise        = -1;
 
   // enable load and chN_rd_ready rise after each core reset release
@@ -678,6 +679,13 @@ module cfu_tb;
   endfunction
 
   function automatic void drive_edge();
+    // A reset that fell after the last falling edge and is released at this
+    // one is taken first, so that the models never miss a reset of one edge.
+    if (core_release_request && !rst_core_n && !models_in_reset) begin
+      models_in_reset   = 1;
+      reset_assert_edge = edge_count;
+      reset_models();
+    end
     if (core_release_request) begin
       rst_core_n           = 1'b1;
       core_release_request = 0;
@@ -1013,7 +1021,8 @@ module cfu_tb;
         load_checked = 1;
         // a core released ahead of the register block waits for its release
         start = release_time > reg_release_time ? release_time : reg_release_time;
-        $display("d2d_rx_ready rose %0.1f ns after the core reset release", $realtime - core_period / 2.0 - release_time);
+        if (report_loads)
+          $display("d2d_rx_ready rose %0.1f ns after the core reset release", $realtime - core_period / 2.0 - release_time);
         if ($realtime - core_period / 2.0 - start > CONFIG_LOAD_CYCLES * 20.0 + 2.0 * core_period)
           sb.error($sformatf("d2d_rx_ready rose %0.1f ns after the core reset release",
                              $realtime - core_period / 2.0 - release_time));
@@ -1318,6 +1327,7 @@ module cfu_tb;
         reg_waited++;
         if (reg_ack) begin
           reg_current.rdata         = reg_rdata;
+          reg_current.ack_time      = reg_rise_time[0];
           reg_current.cycles        = reg_waited;
           reg_current.running_high  = rx_running;
           reg_current.resets_high   = core_resets;
@@ -3248,6 +3258,309 @@ module cfu_tb;
   endtask
 
   // ==========================================================================
+  // Short core resets against the register crossings
+  // ==========================================================================
+
+  // A random point inside a clk_core cycle, in ns from the edge that starts
+  // it. It never falls on the clock's other edge, so that the bench's own
+  // processes at that edge see a settled rst_core_n.
+  function automatic realtime cycle_point();
+    int period_ps;
+    int point_ps;
+    period_ps = $rtoi(core_period * 1000.0 + 0.5);
+    point_ps  = rng.range(1, period_ps - 2);
+    while (point_ps == $rtoi(core_high * 1000.0 + 0.5) || point_ps == $rtoi(core_low * 1000.0 + 0.5)) point_ps++;
+    return real'(point_ps) / 1000.0;
+  endfunction
+
+  // Asserts rst_core_n now, holds it for the given number of rising clk_core
+  // edges and returns at its release, with the time of the first edge.
+  task automatic core_reset_pulse(int edges, output realtime first_edge);
+    rst_core_n = 1'b0;
+    core_resets++;
+    @(posedge clk_core);
+    first_edge = $realtime;
+    repeat (edges - 1) @(posedge clk_core);
+    core_release_request = 1;
+    @(posedge rst_core_n);
+  endtask
+
+  // Cycles from the last core release to the clk_core falling edge that
+  // first sees d2d_rx_ready, or -1 if it has not risen within 16 clk_reg
+  // cycles.
+  task automatic wait_core_load(output int cycles);
+    realtime limit;
+    limit  = release_time + CONFIG_LOAD_CYCLES * 20.0 + 2.0 * core_period;
+    cycles = 0;
+    while (d2d_rx_ready !== 1'b1 && $realtime < limit) begin
+      @(negedge clk_core);
+      cycles++;
+    end
+    if (d2d_rx_ready !== 1'b1) cycles = -1;
+
+    // The bench records the load in its own process at the same falling
+    // edge, so this waits for it.
+    @(posedge clk_core);
+  endtask
+
+  function automatic logic [31:0] running_status();
+    return revision >= 2 ? {12'h0, sb.core_enable, 8'h01} : 32'h1;
+  endfunction
+
+  // Two short core resets, the second falling inside the given cycle after
+  // the first release. Returns the cycles from the first release to
+  // d2d_rx_ready if it rose before the second reset, or -1, and the same for
+  // the second release.
+  task automatic reset_near_load(int cycle, int edges, output int first_load, output int load);
+    realtime     first_edge;
+    realtime     released;
+    realtime     fall;
+    longint      first_release;
+    string       place;
+    logic [31:0] status;
+
+    @(posedge clk_core);
+    #(cycle_point());
+    core_reset_pulse(rng.range(1, 3), first_edge);
+    released      = $realtime;
+    first_release = release_edge;
+
+    #(cycle * core_period + cycle_point());
+    fall       = $realtime;
+    first_load = enables_loaded && load_edge > first_release ? int'(load_edge - first_release) : -1;
+    if (first_load >= 0)
+      place = $sformatf("%0d cycles after d2d_rx_ready rose", cycle - first_load);
+    else
+      place = "before d2d_rx_ready rose";
+    core_reset_pulse(edges, first_edge);
+
+    wait_core_load(load);
+    if (sb.verbose)
+      $display("core reset of %0d edges in cycle %0d after a release, %s: d2d_rx_ready %0d cycles after its release",
+               edges, cycle, place, load);
+    if (load < 0) begin
+      sb.error($sformatf("d2d_rx_ready did not rise within %0d register cycles of a core release, after a core reset of %0d edges that fell %0.3f ns (cycle %0d) after an earlier release, %s",
+                         CONFIG_LOAD_CYCLES, edges, fall - released, cycle, place));
+      return;
+    end
+    read_register(ADDR_CORE_STATUS, status);
+    if (status[0] !== 1'b1)
+      sb.error($sformatf("CORE_STATUS reads %h after d2d_rx_ready rose, a core reset of %0d edges %0d cycles after an earlier release, %s",
+                         status, edges, cycle, place));
+  endtask
+
+  // Second core resets swept cycle by cycle across the configuration load
+  // that follows a first one, each with every length
+  task automatic test_reset_near_load();
+    realtime first_edge;
+    int      load;
+    int      load_max;
+    int      last;
+    int      first_load;
+    int      load_min;
+    int      lengths [$];
+    int      trials;
+    int      late_trials;
+
+    report_loads = 0;
+
+    // undisturbed loads, each well after the last
+    load_max = 0;
+    repeat (8) begin
+      repeat (4) @(posedge clk_reg);
+      wait_edges(rng.range(0, 30));
+      #(cycle_point());
+      core_reset_pulse(rng.range(1, 3), first_edge);
+      wait_core_load(load);
+      if (load < 0) sb.error("d2d_rx_ready did not rise within 16 register cycles of a lone core reset");
+      if (load > load_max) load_max = load;
+    end
+    $display("d2d_rx_ready rose up to %0d cycles after a lone core reset", load_max);
+
+    // The sweep ends 20 cycles after the latest rise seen so far, first
+    // loads of the sweep included.
+    trials      = 0;
+    late_trials = 0;
+    load_min    = load_max;
+    for (int cycle = 0; cycle <= load_max + 20; cycle++) begin
+      lengths = '{1, 2, 3};
+      rng.shuffle(lengths);
+      foreach (lengths[i]) begin
+        reset_near_load(cycle, lengths[i], first_load, load);
+        trials++;
+        if (first_load >= 0) late_trials++;
+        if (first_load > load_max) load_max = first_load;
+        if (load >= 0 && load < load_min) load_min = load;
+        if (load > load_max) load_max = load;
+      end
+      last = cycle;
+    end
+    $display("second core resets from cycle 0 to %0d after the first release, d2d_rx_ready %0d to %0d cycles after a release",
+             last, load_min, load_max);
+    $display("FIGURE reload_trials %0d", trials);
+    $display("FIGURE reload_trials_after_ready %0d", late_trials);
+    if (late_trials == 0) sb.error("no second core reset came after d2d_rx_ready rose");
+    report_loads = 1;
+  endtask
+
+  // where a core reset falls against a read
+  localparam int READ_IN_RESET    = 0;
+  localparam int READ_AFTER_RESET = 1;
+  localparam int RESET_IN_READ    = 2;
+  localparam int RESET_BORDER     = 3;
+  localparam int RESET_LAST_TWO   = 4;
+  localparam int RESET_AFTER_ACK  = 5;
+
+  // One read of a core register holding the given value, with a core reset
+  // whose first clk_core edge is the given number of cycles after the first
+  // edge that sees reg_req. Returns where the reset fell and the register
+  // cycles that the read took.
+  task automatic reset_in_read(logic [7:0] address, logic [31:0] value, int point, int edges,
+                               output int place, output int cycles);
+    register_access read;
+    realtime        request_time;
+    realtime        target;
+    realtime        fall;
+    realtime        first_edge;
+    realtime        released;
+    realtime        border;
+    int             load;
+    bit             allowed;
+    string          names [6];
+
+    read = new(1'b0, address, '0);
+    @(posedge clk_reg);
+    request_time = $realtime + 10.0;
+    register_start(read);
+    @(posedge clk_core);
+    target = $realtime + ($ceil((request_time - $realtime) / core_period) + real'(point)) * core_period;
+    fall   = target - core_period + cycle_point();
+    if (fall > $realtime) #(fall - $realtime);
+    core_reset_pulse(edges, first_edge);
+    released = $realtime;
+    wait_core_load(load);
+    if (load < 0)
+      sb.error($sformatf("d2d_rx_ready did not rise within %0d register cycles of a core reset in a read of %h",
+                         CONFIG_LOAD_CYCLES, address));
+    register_wait(read);
+
+    // The last two clk_reg cycles begin two cycles ahead of the reg_ack edge.
+    border = read.ack_time - 40.0;
+    if (fall <= request_time && released > request_time)
+      place = READ_IN_RESET;
+    else if (released <= request_time)
+      place = READ_AFTER_RESET;
+    else if (first_edge < border - core_period)
+      place = RESET_IN_READ;
+    else if (first_edge <= border + core_period)
+      place = RESET_BORDER;
+    else if (first_edge < read.ack_time)
+      place = RESET_LAST_TWO;
+    else
+      place = RESET_AFTER_ACK;
+
+    // A read that starts between the release and the load may see the load.
+    case (place)
+      READ_IN_RESET, RESET_IN_READ: allowed = read.rdata === 32'h0;
+      READ_AFTER_RESET:             allowed = read.rdata === 32'h0 || (address == ADDR_CORE_STATUS && read.rdata === value);
+      RESET_BORDER:                 allowed = read.rdata === 32'h0 || read.rdata === value;
+      default:                      allowed = read.rdata === value;
+    endcase
+    cycles = read.cycles;
+    names  = '{"in the core reset", "after the core reset, before the load", "early in the read", "at the start of the last two register cycles",
+               "in the last two register cycles", "after reg_ack"};
+    if (sb.verbose)
+      $display("register %h reads %h after %0d register cycles, a core reset of %0d edges from %0.3f ns before reg_ack rose, %s",
+               address, read.rdata, read.cycles, edges, read.ack_time - first_edge, names[place]);
+    if (!allowed)
+      sb.error($sformatf("register %h reads %h, holding %h, a core reset of %0d edges from %0.3f ns before reg_ack rose, %s",
+                         address, read.rdata, value, edges, read.ack_time - first_edge, names[place]));
+  endtask
+
+  // Sends the given number of flits and lets the count settle with the link
+  // quiet
+  task automatic count_flits(int flits);
+    repeat (flits) adapter_queue.push_back(source.blank());
+    while (adapter_queue.size() > 0 || rx_flit != null) @(posedge clk_core);
+    wait_edges(20);
+  endtask
+
+  // Core resets swept cycle by cycle across core register reads, from
+  // before reg_req to after reg_ack
+  task automatic test_reset_in_read();
+    register_access read;
+    realtime        request_time;
+    int             read_cycles;
+    int             first;
+    int             last;
+    int             window;
+    int             shift;
+    int             flits;
+    int             place;
+    int             cycles;
+    int             cycles_max;
+    logic [31:0]    status;
+    int             status_counts [6];
+    int             counter_counts [6];
+
+    report_loads = 0;
+    foreach (status_counts[i]) begin
+      status_counts[i]  = 0;
+      counter_counts[i] = 0;
+    end
+
+    // undisturbed reads
+    status      = running_status();
+    read_cycles = 0;
+    cycles_max  = 0;
+    repeat (6) begin
+      read = new(1'b0, ADDR_CORE_STATUS, '0);
+      @(posedge clk_reg);
+      request_time = $realtime + 10.0;
+      register_start(read);
+      register_wait(read);
+      if (read.rdata !== status) sb.error($sformatf("CORE_STATUS reads %h, expected %h", read.rdata, status));
+      if ($rtoi((read.ack_time - request_time) / core_period) > read_cycles)
+        read_cycles = $rtoi((read.ack_time - request_time) / core_period);
+      wait_edges(rng.range(0, 30));
+    end
+    first  = -4;
+    last   = read_cycles + 4;
+    window = $rtoi(60.0 / core_period) + 4;
+    shift  = rng.below(3);
+    $display("reg_ack rises up to %0d cycles after reg_req, core resets swept from cycle %0d to %0d",
+             read_cycles, first, last);
+
+    for (int point = first; point <= last; point++) begin
+      reset_in_read(ADDR_CORE_STATUS, status, point, 1 + (point - first + shift) % 3, place, cycles);
+      status_counts[place]++;
+      if (cycles > cycles_max) cycles_max = cycles;
+
+      // The counter's reads cover the last three register cycles of the read
+      // and the cycles after reg_ack.
+      if (point > last - window) begin
+        flits = rng.range(20, 40);
+        count_flits(flits);
+        reset_in_read(ADDR_FLITS_IN, 32'(flits), point, 1 + (point - first + shift + 1) % 3, place, cycles);
+        counter_counts[place]++;
+        if (cycles > cycles_max) cycles_max = cycles;
+      end
+    end
+    $display("FIGURE read_reset_trials %0d", last - first + 1 + window);
+    $display("FIGURE read_reset_last_two %0d", status_counts[RESET_LAST_TWO] + counter_counts[RESET_LAST_TWO]);
+    $display("CORE_STATUS reads: %0d in the reset, %0d before the load, %0d early, %0d at the border, %0d in the last two cycles, %0d after reg_ack",
+             status_counts[0], status_counts[1], status_counts[2], status_counts[3], status_counts[4], status_counts[5]);
+    $display("FLITS_IN reads: %0d early, %0d at the border, %0d in the last two cycles, %0d after reg_ack",
+             counter_counts[2], counter_counts[3], counter_counts[4], counter_counts[5]);
+    $display("core register reads took up to %0d register cycles", cycles_max);
+    if (cycles_max > CORE_ACK_CYCLES)
+      sb.error($sformatf("a core register read took %0d register cycles, the limit is %0d", cycles_max, CORE_ACK_CYCLES));
+    if (status_counts[RESET_LAST_TWO] == 0 || counter_counts[RESET_LAST_TWO] == 0)
+      sb.error("no core reset began in the last two register cycles of a read");
+    report_loads = 1;
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -3320,6 +3633,8 @@ module cfu_tb;
       "failsafe_reg_reset": test_failsafe_reg_reset();
       "failsafe_registers": test_failsafe_registers();
       "failsafe_load_race": test_failsafe_load_race();
+      "reset_near_load":    test_reset_near_load();
+      "reset_in_read":      test_reset_in_read();
       default:        sb.error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

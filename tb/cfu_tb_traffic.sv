@@ -364,6 +364,7 @@ package cfu_tb_traffic;
     bit          in_reset_low;
     bit          in_reset_high;
     int          reset_phase;
+    realtime     ack_time;
     logic [CHANNELS-1:0] enable_low;
     logic [CHANNELS-1:0] enable_high;
 
@@ -377,6 +378,7 @@ package cfu_tb_traffic;
       this.done        = 0;
       this.abandoned   = 0;
       this.reset_phase = RESET_NONE;
+      this.ack_time    = -1.0;
     endfunction
   endclass
 
