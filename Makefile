@@ -190,23 +190,15 @@ ci-grade:
 	$(MAKE) --no-print-directory early EARLY_INPUT=$(SYNTH_NET)
 	$(MAKE) --no-print-directory place check-released-place check-place check-floorplan equiv-place
 
-# ECO 1 and ECO 2 on their patched RTL: the bench, coverage and mutants once,
-# with ECO 2's faults, and lock and design for each grade's configuration.
-# ECO 1's RTL copy is then synthesized again beside ECO 2's and held to
-# release 1.2's netlist digest, so that ECO 2's patch never reaches it.
+# ECO 3 on its patched RTL: the bench, coverage, mutants and faults once, and
+# lock and design for each grade's configuration. ECO 1's and ECO 2's own
+# configurations and ECO 2's metal-change stages are left out, since ECO 3's
+# layout starts from the released layouts and holds both.
 ci-eco:
-	$(MAKE) --no-print-directory ECO=1 signoff-ci
-	$(MAKE) --no-print-directory ECO=2 signoff-ci SIGNOFF_CI_CHECKS=lock,design,bench,coverage,mutants,faults
-	@for eco in $(ECOS); do for grade in $(filter-out 1125,$(GRADES)); do \
-	    $(MAKE) --no-print-directory ECO=$$eco GRADE=$$grade signoff-ci SIGNOFF_CI_CHECKS=lock,design || exit 1; \
-	done; done
-	$(MAKE) --no-print-directory ECO=1 eco-rtl
-	$(MAKE) --no-print-directory -j 2 ci-eco-synth-1125 ci-eco-synth-1250
-
-ci-eco-synth-%:
-	$(MAKE) --no-print-directory ECO=1 GRADE=$* synth
-	python3 scripts/def_digest.py check --digest runs/release_1.2_$*.sha256 \
-	    --file cfu_synth.v=$(if $(filter 1125,$*),build,build/$*)/eco1/synth/cfu_synth.v
+	$(MAKE) --no-print-directory ECO=3 signoff-ci SIGNOFF_CI_CHECKS=lock,design,bench,coverage,mutants,faults
+	@for grade in $(filter-out 1125,$(GRADES)); do \
+	    $(MAKE) --no-print-directory ECO=3 GRADE=$$grade signoff-ci SIGNOFF_CI_CHECKS=lock,design || exit 1; \
+	done
 
 # The faster grades' design files, written from design.json
 design-files:
@@ -221,8 +213,7 @@ check-design-files:
 	$(foreach eco,$(ECOS),$(foreach grade,$(filter-out 1125,$(GRADES)),python3 scripts/grade_design.py \
 	    --base design_eco$(eco).json --period-ns $(GRADE_PERIOD_NS_$(grade)) --out design_$(grade)_eco$(eco).json --check &&)) true
 
-.PHONY: ci-flow ci-flow-steps ci-early ci-grades ci-grade ci-eco ci-eco-synth-1125 ci-eco-synth-1250 design-files \
-    check-design-files
+.PHONY: ci-flow ci-flow-steps ci-early ci-grades ci-grade ci-eco design-files check-design-files
 
 SIGNOFF_CI_OUT    ?= build/signoff/ci$(GRADE_SUFFIX)$(if $(ECO),_eco$(ECO))
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -546,7 +537,7 @@ picture: $(LAYOUT_DIR)/$(FINAL_STAGE).odb scripts/floorplan_picture.py
 SPARE_DOC := doc/spare_cells$(GRADE_SUFFIX)_eco$(ECO).csv
 
 spares: $(LAYOUT_DIR)/$(FINAL_STAGE).odb scripts/spare_cells.py
-	@test -n "$(ECO)" || { echo "FAIL: spare cells belong to an ECO; give ECO=1 or ECO=2"; exit 1; }
+	@test -n "$(ECO)" || { echo "FAIL: spare cells belong to an ECO; give ECO=1, 2 or 3"; exit 1; }
 	python3 scripts/spare_cells.py --list $(SPARE_LIST) --def $(LAYOUT_DIR)/$(FINAL_STAGE).def --out $(SPARE_DOC) \
 	    --title "Spare cells of ECO $(ECO)$(if $(GRADE_NAME), at $(GRADE_NAME)), at their places in the final layout; written by make spares" \
 	    $(addprefix --used ,$(USED_SPARES))

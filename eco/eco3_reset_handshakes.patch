@@ -45,19 +45,19 @@ diff -ruN a/rtl/cfu_regs.sv b/rtl/cfu_regs.sv
      logic rdata_load;
  
      // A core register is read through the core, unless the core is in reset.
-+    // The read returns the core's word only if the core was neither in reset
-+    // nor reset since the request reached it when the acknowledge was
-+    // sampled: status_void and core_reset_active pass their synchronizers in
-+    // step with status_ack, so a core reset that begins before the edge that
-+    // first samples the acknowledge gives 0, and a later one leaves the word,
-+    // which the core holds through its reset until the request falls.
++    // The read returns the core's word only if the core had not been reset
++    // since the request reached it when the acknowledge was sampled.
++    // status_void passes its synchronizer in step with status_ack, so a core
++    // reset that begins before the edge that first samples the acknowledge
++    // gives 0, and a later one leaves the word, which the core holds through
++    // its reset until the request falls.
      assign core_register = ((access_index >= INDEX_CORE_STATUS) && (access_index <= INDEX_FLITS_OUT)) || (access_index == INDEX_DROP_DISABLED);
      assign status_access = core_register && !access_write && !core_reset_synced;
      assign start         = request && !reg_ack && !status_request;
      assign local_done    = start && !status_access;
      assign status_start  = start && status_access && !status_ack_synced;
      assign status_done   = status_request && (status_ack_synced || core_reset_synced);
-+    assign status_valid  = status_ack_synced && !status_void_synced && !core_reset_synced;
++    assign status_valid  = status_ack_synced && !status_void_synced;
      assign rdata_load    = local_done || status_done;
  
      always_ff @(posedge reg_clk) begin

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 include = ["signoff/cfu_1250.limits.toml", "signoff/power_sources.toml", "signoff/cfu_block.toml",
+           "signoff/cfu_crossings.toml",
            "signoff/cfu_eco1_block.toml"]
 design  = "design_1250_eco1.json"
 

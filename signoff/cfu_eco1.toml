@@ -3,6 +3,7 @@
 # ==============================================================================
 
 include = ["signoff/cfu.limits.toml", "signoff/power_sources.toml", "signoff/cfu_block.toml",
+           "signoff/cfu_crossings.toml",
            "signoff/cfu_eco1_block.toml"]
 design  = "design_eco1.json"
 
