@@ -155,7 +155,10 @@ budget of 2 ns each way around the mean clock arrival. The resets are held
 inactive inside the block in that mode. The tester must hold every
 functional input steady while the port registers shift, and the functional
 outputs toggle with the chains' contents, so the neighbours must ignore
-them until ``scan_mode`` returns to 0 and a core reset has been applied. In
+them until ``scan_mode`` returns to 0. The chains also run through the
+register block, so CHANNEL_ENABLE and CREDIT_WAIT then hold chain contents.
+After shift mode, apply both resets in the power-on order of section 8.2:
+release ``rst_reg_n``, write CHANNEL_ENABLE, then release ``rst_core_n``. In
 functional mode ``scan_mode`` and ``scan_en`` must be tied to 0. ``make
 scan-sim`` shifts a pattern through every chain of the placed netlist.
 

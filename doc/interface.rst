@@ -108,7 +108,7 @@ Bits        Header field
 
 A command slot holds request positions 0 to 3 in bits 191:0, like the header,
 and bits 255:192 are ignored. A data slot holds 32 bytes of write data. In
-every 256-bit beat, inbound and outbound, byte b occupies bits 8b+7 to 8b.
+every beat, of 256 or 128 bits, byte j of the beat occupies bits 8j+7 to 8j.
 
 3.2 Requests
 --------------------------------------------------------------------------------
@@ -159,12 +159,13 @@ The command credit count equals the command queue depth, which is fixed at
 trailers of outbound flits (section 4.3). A command credit is returned when
 the request is transferred on ``chN_cmd`` or when a write is dropped as short
 (section 3.5). A write-line credit is returned when the line's last beat is
-transferred on ``chN_wr``, or when the write is dropped as short.
+transferred on ``chN_wr``, or when the write is dropped as short. For a
+short write, the event is the transfer of the slot that holds it.
 
 Because every request that the unit accepts has room in its queue and every
 write has room in its write buffer, ``d2d_rx_ready`` is 0 only while the core
-is in reset or loading its configuration (section 6). The inbound link is
-never stalled by a slow channel.
+is in reset or in the load that follows a core reset (section 6.1). A later
+load leaves it at 1. The inbound link is never stalled by a slow channel.
 
 3.5 Malformed flits and dropped items
 --------------------------------------------------------------------------------
@@ -214,8 +215,10 @@ Beat  Content
 ===== ==========================================================================
 
 The beats of a flit follow each other with no idle cycle, except where
-``d2d_tx_ready`` is 0. The unit starts a flit when a read line is complete
-or when credits have been waiting for CREDIT_WAIT cycles (section 5.2). A
+``d2d_tx_ready`` is 0, and ``d2d_tx_valid`` stays 1 from a flit's first beat
+to its trailer. The unit starts a flit when a read line is complete or when
+credits have been waiting for CREDIT_WAIT cycles (section 5.2), counted from
+the credit event of section 3.4. A
 line that is completed while a flit is in progress takes the next slot pair
 of that flit that has not yet been filled. An empty slot pair is sent as
 zeros and has its valid bit 0 in the trailer.
@@ -238,7 +241,7 @@ the tag of each slot pair and all the credits that are due at that time.
 =========== ====================================================================
 Bits        Trailer field
 =========== ====================================================================
-9p+7:9p     tag of slot pair p (p = 0 to 2)
+9p+7:9p     tag of slot pair p, 0 when the pair is empty (p = 0 to 2)
 9p+8        1 when slot pair p carries a line
 31:27       zero
 32+6N+5:    write-line credits returned for channel N (N = 0 to 11), 0 to 32
@@ -321,9 +324,12 @@ transferred at edge t+5 or t+6, at most 6 cycles after its last beat.
 
 The unit accepts one inbound flit every 8 cycles without a stall. Any two or
 more write ports that have lines waiting and ``chN_wr_ready`` high together
-deliver at least three lines every 8 cycles, and the outbound
-port carries three lines in every flit when at least three complete lines
-are waiting, with flits back to back. The workload run measures these rates
+deliver at least three lines every 8 cycles on average while they have lines
+waiting, and the outbound port carries three lines in every flit when at
+least three complete lines are waiting, with flits back to back. A line
+counts as waiting when its last beat was transferred at least 6 cycles
+before the flit's first beat, with ``d2d_tx_ready`` at 1 from 16 cycles
+before its first beat to its trailer. The workload run measures these rates
 as follows.
 
 ========================== =====================================================
@@ -354,7 +360,8 @@ read_latency_max           largest read-line latency of section 5.2
 12 controllers are reset with the unit, so flit framing, credits and line beat
 counts restart together on both sides. It is asserted asynchronously and
 released in step with clk_core, which keeps running. From the first clk_core
-edge after ``rst_core_n`` falls until at least one cycle after its release,
+edge after ``rst_core_n`` falls through the first clk_core edge after its
+release,
 ``d2d_rx_ready``, ``d2d_tx_valid``, ``chN_cmd_valid``, ``chN_wr_valid`` and
 ``chN_rd_ready`` are 0. A core reset empties every queue, buffer and
 pipeline, drops every request and line held in the unit, clears the status
@@ -362,9 +369,9 @@ counters, and restores 6 command credits and 32 line credits per channel
 without a trailer.
 
 After a core reset the core asks the register block for its configuration.
-``d2d_rx_ready`` rises only once the configuration has been loaded, which
-takes at most 16 clk_reg cycles after the release while the register block
-is out of reset. ``d2d_tx_valid``, ``chN_cmd_valid`` and ``chN_wr_valid``
+``d2d_rx_ready`` rises only once the configuration has been loaded, within 16
+clk_reg cycles after the release while the register block is out of reset.
+``d2d_tx_valid``, ``chN_cmd_valid`` and ``chN_wr_valid``
 can rise as soon as there is data, and ``chN_rd_ready`` rises within three
 cycles after the release, because the release passes a two-stage reset
 synchronizer. In revision 2, ``chN_rd_ready`` waits for the configuration
@@ -372,7 +379,8 @@ load (section 8.3).
 
 The register port keeps working through a core reset. A read of a core
 register (section 7) while the core is in reset returns 0 without waiting
-for the core.
+for the core. A read of a core register that starts while the core is in
+reset returns 0, even if the reset ends before ``reg_ack``.
 
 6.2 Register reset
 --------------------------------------------------------------------------------
@@ -403,7 +411,8 @@ most one flip-flop.
 The register port uses a four-phase handshake on clk_reg. The host raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable. The
 unit raises ``reg_ack`` when the access is done, with ``reg_rdata`` valid for
-a read. The host then lowers ``reg_req``, and the unit lowers ``reg_ack``.
+a read. The host then lowers ``reg_req``, and the unit lowers ``reg_ack``
+within 2 clk_reg cycles.
 The host keeps its inputs stable until ``reg_ack`` is 1, and raises
 ``reg_req`` again only after ``reg_ack`` is 0. ``reg_rdata`` is 0 after a
 write.
@@ -430,7 +439,9 @@ Address Name         Access Domain Reset        Bits
 0x08    SCRATCH      RW     reg    0x00000000   31:0 free for software
 0x0C    CREDIT_WAIT  RW     reg    0x00000010   7:0 cycles that returned credits
                                                 wait before they start a flit
-                                                of their own; 0 starts one at once
+                                                of their own, counted from the
+                                                credit event of section 3.4;
+                                                0 starts one at once
 0x10    CORE_STATUS  RO     core   0x00000000   0 core running: out of reset and
                                                 configuration loaded
 0x14    DROP_FORMAT  RO     core   0x00000000   15:0 dropped requests, saturating
@@ -443,8 +454,9 @@ Address Name         Access Domain Reset        Bits
 
 The core registers are cleared by a core reset and kept through a register
 reset. FLITS_IN counts headers transferred on ``d2d_rx`` and FLITS_OUT counts
-trailers transferred on ``d2d_tx``. A counter's read returns a value that it
-held within the read's own handshake.
+trailers transferred on ``d2d_tx``. A counter counts each event within 16
+clk_core cycles after the transfer that carries it. A counter's read returns
+a value that it held within the read's own handshake.
 
 A read of a core register that starts while the core is running takes the
 register's value in clk_core before the last two clk_reg cycles ahead of the

@@ -48,8 +48,8 @@ The paths use the flow control in the next table.
 Path                Flow control
 =================== ==========================================================
 inbound beats       valid/ready, ready from a flip-flop, two-entry skid,
-                    ready at 0 only in reset and during the configuration
-                    reload
+                    ready at 0 only in reset and in the load that follows
+                    a core reset
 commands            QUEUE_DEPTH command credits per channel, returned when a
                     request leaves on chN_cmd or a write is dropped as short
 write lines         32 line credits per channel, returned when a line's last
@@ -466,8 +466,13 @@ so they do not change the figures.
 With ``chN_wr_ready`` at 1 the room rule of section 3.4 lets a row be read
 every 2.5 cycles on average, which gives 4 beats in 5 cycles, one line per 5
 cycles per channel. The 12 ports together can carry 19.2 lines per 8 cycles,
-against the 3 that a full inbound stream of writes brings. A single channel
-that receives every write is held to 1.6 lines per 8 cycles, and its credits
+against the 3 that a full inbound stream of writes brings. With no inbound
+traffic a single port reaches 1.6 lines per 8 cycles. A single channel that
+receives every write of a back-to-back inbound stream is held to about 1.3
+lines per 8 cycles (1.310 at ``QUEUE_DEPTH`` 6 and 1.315 at 8, with
+CREDIT_WAIT 0 and every ready at 1), because the fills of its own data slots
+take the macro's cycles ahead of its reads (section 3.4, priority 1), so the
+reads fall behind the one row per 2.5 cycles of the room rule. Its credits
 then slow the adapter down.
 
 5.5 Credit return bound
