@@ -11,8 +11,8 @@ was shown with a failing case. The table gives the case, its severity, the fix
 that the design now carries and the test or run that covers it. R1 to R12 come
 from the first review, S1 to S5 from a second reading of the plan, and G1 to
 G7 from the review of the changed power grid (plan, section 8). The
-1.25 GHz grade has its own review in section 2, ECO 1 in section 3 and
-ECO 2 in section 4.
+1.25 GHz grade has its own review in section 2, ECO 1 in section 3,
+ECO 2 in section 4 and ECO 3 in section 5.
 
 ===== ======== ============================================ ============================================ ==========================================
 Item  Severity Failing case                                 Fix                                          Covered by
@@ -329,4 +329,37 @@ F9    medium   The bench takes the revision from the ID,    The ``reg_reset`` ru
                main-bench run read CHANNEL_ENABLE's reset   revision that the ID names.
                value, and the fault lived in ECO 1's
                release run at 1.25 GHz.
+===== ======== ============================================ ============================================ ==========================================
+
+5 ECO 3: reset-safe register handshakes
+================================================================================
+
+H1 and H2 were found after release 1.3 by sweeping short core resets over
+the register block's crossings, and H3 by reading the crossing entries of
+the sign-off configurations against them. ECO 3 (plan, section 16) fixes
+all three.
+
+===== ======== ============================================ ============================================ ==========================================
+Item  Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ ==========================================
+H1    high     A core reset of one to three clk_core        The register side answers the request        ``reset_near_load`` (fails on release
+               cycles from about 5 cycles before            whenever it is high and the echo matches     1.3's RTL, passes with ECO 3) and the
+               ``d2d_rx_ready`` rises to about 9 after      the toggle, with no edge detector.           fault ``reload_unanswered`` (run 026).
+               it left ``d2d_rx_ready`` at 0 for good: the
+               register side answered only a rising edge
+               of the reload request, which a few
+               nanoseconds of reset never lowered at a
+               clk_reg edge.
+H2    high     A short core reset in the last two clk_reg   The status handshake in clk_core has no      ``reset_in_read`` (fails on release
+               cycles of a core-register read cleared the   core reset, so one word is taken for each    1.3's RTL, passes with ECO 3) and the
+               acknowledge and the request's synchronizer,  request and held until the request falls.    faults ``void_ignored``,
+               so the core took a second word from its      A flag set by the core reset, synchronized   ``void_not_set``, ``void_kept``,
+               cleared counters while ``reg_rdata`` was     beside the acknowledge, makes a read         ``request_sync_core_reset`` and
+               loaded, giving 0 or a mix of two words       return 0 for a reset before the              ``ack_core_reset`` (run 026).
+               where the value before the reset is due.     acknowledge's first sample.
+H3    medium   The crossing entries said only that the      ECO 3's configurations carry entries that    Sign-off's ``crossings`` check on the ECO
+               reload request passes two flip-flops and     state what the handshakes rely on; the       3 layouts (run 027); the entries' claims
+               that ``status_data`` is held until the       released ones stay with releases 1.0 to      by H1's and H2's runs.
+               acknowledge loads it, neither of which held  1.3.
+               under H1 and H2.
 ===== ======== ============================================ ============================================ ==========================================

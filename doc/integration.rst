@@ -500,3 +500,41 @@ well-formed request is dropped and counted in DROP_DISABLED, no
 and the controllers, after the write. A register reset alone still leaves
 the running core on its enables, and the next core reset without a new
 write disables every channel.
+
+10 ECO 3: reset-safe register handshakes
+================================================================================
+
+10.1 What changes for the neighbours
+--------------------------------------------------------------------------------
+
+ECO 3 mends the register block's handshakes with the core (plan, section
+16), so that the statements of the interface specification, sections 6.1
+and 7.2, hold for core resets of any length. Nothing changes at the pins.
+Ports, pins and pin order, the outline, supply pins and bump requirements,
+clocks, modes, registers and their values, and the ID (revision 3) are those
+of release 1.3. ``make views ECO=3`` (with ``GRADE=1250`` for the faster
+grade) builds the views under ``build/eco3/`` and ``build/1250/eco3/``.
+
+ECO 3 is a new netlist change of each grade's release 1.0 or 1.1 layout,
+which holds ECO 1, ECO 2 and ECO 3 together, with its own spare cells
+(``doc/spare_cells_eco3.csv`` and ``doc/spare_cells_1250_eco3.csv``). Cells
+are added, moved and resized. A layer comparison of each ECO 3 GDS with
+release 1.2's layer digests, whose base layers release 1.3 keeps, found the
+base layers and M1 to M7 with V1 to V6 changed at both grades, and V7, M8,
+V8 and M9, the grid, equal (run 026). A new set of masks up to M7 is
+therefore needed, and a top that holds release 1.3 must take the new views
+and check its port paths against them. The scan chains hold 810 or 811
+flip-flops, as in release 1.3.
+
+10.2 Firmware
+--------------------------------------------------------------------------------
+
+The reset order and firmware duty of section 9.2 are unchanged. With ECO 3
+the host may reset the core, with the link and the controllers, as often and
+as briefly as it likes: ``d2d_rx_ready`` rises within 16 clk_reg cycles
+after every release while the register block is out of reset. In releases
+up to 1.3 a core reset of a few clk_core cycles close to the configuration
+load could leave ``d2d_rx_ready`` at 0 for good. There only a register reset
+ended it, after which CHANNEL_ENABLE had to be written again and the core
+reset once more. A core-register read met by a short core reset could also
+return 0, or a mix of two values, where the value before the reset was due.

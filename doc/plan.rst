@@ -528,12 +528,29 @@ register defaults while the core goes on running.
 --------------------------------------------------------------------------------
 
 Configuration crosses into the core as a held copy, loaded on a synchronized
-update toggle. The register block sends its whole configuration again after
-its own reset. After a core reset the core asks for a reload and keeps
-``d2d_rx_ready`` at 0 until it is done. Status and core register reads cross
-by a four-phase handshake through ``cfu_sync``. Every handshake returns to
-idle when either domain is reset, and a read of a core register while the
-core is in reset returns 0 at once.
+update toggle. The register block sends a new word only once the core has
+echoed the last toggle, and it sends its whole configuration again after its
+own reset. After a core reset the core adopts the toggle without a load,
+raises a reload request and keeps ``d2d_rx_ready`` at 0 until its load. The
+request is a level held until that load, and the register block answers it
+whenever the echo matches the toggle, so a core reset of any length, however
+close to a load, gets a load of its own. A request still high when the echo
+of its load arrives can send the same word once more, which the running
+core loads without change.
+
+Status and core register reads cross by a four-phase handshake through
+``cfu_sync``. The core's side of it (the request's synchronizer and the
+acknowledge) has no core reset and follows the request, which the register
+reset clears. The core takes one word for each request and holds it until
+the request falls. A flag set by the core reset and cleared while no request
+reaches the core is synchronized beside the acknowledge, so a core reset
+that begins before the clk_reg edge that first samples the acknowledge
+makes the read return 0, and a later one leaves the word. A read of a core
+register that starts while the core is in reset returns 0 at once. Every
+handshake thus returns to idle when either domain is reset, with no minimum
+width of either reset and no spacing between resets. This is the design of
+ECO 3 (section 16); releases up to 1.3 answered only a rising edge of the
+reload request and reset the core's side of the read handshake.
 
 6.4 Modes
 --------------------------------------------------------------------------------
@@ -1808,3 +1825,103 @@ final netlist against the RTL of both patches resynthesized, the
 ``[frozen]`` check with the base layers, and the mask-layer comparison among
 the own checks. The whole run must end SIGNOFF PASS with the release bars
 and every own check.
+
+16 ECO 3: reset-safe register handshakes
+================================================================================
+
+16.1 Change
+--------------------------------------------------------------------------------
+
+ECO 3 mends the handshakes between ``cfu_regs`` and ``cfu_regs_core`` on both
+grades, so that a reset of either domain, one cycle long or longer, returns
+each of them to idle (section 6.3, review findings H1 to H3). It adds no
+register and changes no register value, so the ID still reads revision 3.
+The RTL change is the patch ``eco/eco3_reset_handshakes.patch``, which make
+applies after ECO 1's and ECO 2's patches to a copy in ``build/eco3_src/``.
+``make ECO=3`` selects it, with the design files ``design_eco3.json`` and
+``design_1250_eco3.json``, the sign-off configurations ``cfu_eco3`` and
+``cfu_1250_eco3`` (each including its grade's locked limits unchanged, and
+``signoff/cfu_eco3_block.toml`` with what both grades share) and the build
+folders ``build/eco3/`` and ``build/1250/eco3/``.
+
+The changes are listed in the next table.
+
+========================== ========================================================
+Part                       Change
+========================== ========================================================
+configuration send         the core's reload request, a level, is answered
+                           whenever it is high and the echo matches the toggle;
+                           the edge detector ``reload_seen`` is removed
+status request             the synchronizer in clk_core has no core reset
+status acknowledge         no core reset; the core takes one word for each
+                           request and holds it until the request falls
+``status_void``            clk_core flip-flop set by the core reset and cleared
+                           while no request reaches the core; synchronized into
+                           clk_reg beside the acknowledge, it makes a read
+                           return 0
+========================== ========================================================
+
+The read's result follows from the clk_reg edge that first samples the
+acknowledge. The flag passes a synchronizer of the same depth, sampled at
+the same edges, so a core reset whose first clk_core edge comes before that
+edge gives 0, and a later one leaves the word that the core took before the
+reset. That edge lies two clk_reg cycles ahead of the edge at which
+``reg_ack`` rises, which is the rule of the interface specification, section
+7.2, with metastability at that edge as its window of one clk_core cycle. A
+read that starts while the core is in reset returns 0 at once, as before.
+
+The change adds three flip-flops, ``status_void`` on clk_core and its two
+synchronizer stages on clk_reg, and removes one on clk_reg.
+
+16.2 Layout
+--------------------------------------------------------------------------------
+
+ECO 3 runs the three stages of ECO 1 (section 14.2), with their scripts
+unchanged, on each grade's released final layout, release 1.0 or 1.1, which
+the flow rebuilds and holds to its digest. The stages take the netlist with
+all three patches, so the layout holds ECO 1, ECO 2 and ECO 3 as one netlist
+change of the release, with its own 800 spare cells. It needs neither
+release 1.2's nor release 1.3's layout, and its base layers differ from
+theirs. The stage files keep ECO 1's names (``11_eco1_netlist`` to
+``13_eco1_final``) in ECO 3's build folders.
+
+Sign-off's ``[frozen]`` check compares each layout with its grade's released
+final DEF, as for ECO 1. Pins, pin order, outline and the clock tree are
+kept, with the 82 new flip-flops as new sinks of existing leaves, the reload
+edge detector's flip-flop as a removed sink, and the spare flip-flops
+excepted.
+
+ECO 2's metal-change stages, connection tables and mask-layer comparison,
+and ECO 1's and ECO 2's own configurations, are left in the tree but out of
+ECO 3's build and of CI. They run as they stand at commit a6fa85a, the
+last commit before ECO 3.
+
+16.3 Verification
+--------------------------------------------------------------------------------
+
+Two runs join the extra bench of ``signoff/cfu_eco3_block.toml``, beside the
+19 of ECO 1 and ECO 2, at two seeds each. They are listed in the next table.
+Both fail on release 1.3's RTL and pass on ECO 3's (run 026).
+
+================= ==============================================================
+Run               What it drives and checks
+================= ==============================================================
+reset_near_load   a second core reset of 1 to 3 clk_core edges, swept cycle by
+                  cycle from the first release through the load to 20 cycles
+                  after ``d2d_rx_ready`` rises, with all three lengths at each
+                  cycle; ``d2d_rx_ready`` must rise within 16 clk_reg cycles of
+                  every release and CORE_STATUS bit 0 must read 1
+reset_in_read     a core reset of 1 to 3 clk_core cycles at each clk_core cycle
+                  from 4 before ``reg_req`` to 4 after ``reg_ack``, over reads of
+                  CORE_STATUS and FLITS_IN; each result is judged against the
+                  edge at which ``reg_ack`` rose in that trial, by the rule of
+                  the interface specification, section 7.2, and any other value
+                  fails
+================= ==============================================================
+
+Six faults of the new logic join the 18 of ECO 2 in the sign-off
+configuration's fault set: the reload request left unanswered, the flag
+ignored, never set or never cleared, and the request's synchronizer or the
+acknowledge reset by the core reset again. Each must be caught. The ECO's
+own checks run all 23 extra runs on the patched RTL and, in four states, on
+each final netlist.
