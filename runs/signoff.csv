@@ -119,3 +119,23 @@ cfu_eco2,setup_slack_ns,0.032674
 cfu_eco2,synth_cells,52912
 cfu_eco2,timed_endpoints,77008
 cfu_eco2,wire_length_um,1.25802e+06
+cfu_eco3,bench_cmd_latency_max,5
+cfu_eco3,bench_cycles,5908
+cfu_eco3,bench_read_latency_max,6
+cfu_eco3,bench_read_lines_per_8_cycles,3
+cfu_eco3,bench_rx_cycles_per_flit,8
+cfu_eco3,bench_tx_cycles_per_flit,8
+cfu_eco3,bench_write_lines_per_8_cycles,3
+cfu_eco3,cell_area_um2,12153.3
+cfu_eco3,core_area_um2,56753.3
+cfu_eco3,die_area_um2,58039.5
+cfu_eco3,excepted_endpoints,156
+cfu_eco3,exceptions,12
+cfu_eco3,hold_slack_ns,0.007968
+cfu_eco3,max_delays_ns,0.889
+cfu_eco3,period_ns,0.889
+cfu_eco3,power_mw,166.579
+cfu_eco3,setup_slack_ns,0.063476
+cfu_eco3,synth_cells,53236
+cfu_eco3,timed_endpoints,77016
+cfu_eco3,wire_length_um,1.25645e+06
