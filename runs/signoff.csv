@@ -79,6 +79,26 @@ cfu_1250_eco2,setup_slack_ns,0.028432
 cfu_1250_eco2,synth_cells,52960
 cfu_1250_eco2,timed_endpoints,77008
 cfu_1250_eco2,wire_length_um,1.28094e+06
+cfu_1250_eco3,bench_cmd_latency_max,5
+cfu_1250_eco3,bench_cycles,6116
+cfu_1250_eco3,bench_read_latency_max,6
+cfu_1250_eco3,bench_read_lines_per_8_cycles,3
+cfu_1250_eco3,bench_rx_cycles_per_flit,8
+cfu_1250_eco3,bench_tx_cycles_per_flit,8
+cfu_1250_eco3,bench_write_lines_per_8_cycles,3
+cfu_1250_eco3,cell_area_um2,12159.9
+cfu_1250_eco3,core_area_um2,56753.3
+cfu_1250_eco3,die_area_um2,58039.5
+cfu_1250_eco3,excepted_endpoints,156
+cfu_1250_eco3,exceptions,12
+cfu_1250_eco3,hold_slack_ns,0.006114
+cfu_1250_eco3,max_delays_ns,0.8
+cfu_1250_eco3,period_ns,0.8
+cfu_1250_eco3,power_mw,184.517
+cfu_1250_eco3,setup_slack_ns,0.023173
+cfu_1250_eco3,synth_cells,53182
+cfu_1250_eco3,timed_endpoints,77016
+cfu_1250_eco3,wire_length_um,1.28399e+06
 cfu_eco1,bench_cmd_latency_max,5
 cfu_eco1,bench_cycles,5706
 cfu_eco1,bench_read_latency_max,6
