@@ -71,6 +71,10 @@ Run   Record                            Stage       WNS ps  TNS ps  Hold   Overf
 024   ``024_eco2_signoff.rst``          sign-off    +28.4   .       +4.4   .        .     12,133
 025   ``025_release_1_3.rst``           sign-off    +32.7   0       +7.1   .        0     12,168
 025   ``025_release_1_3.rst``           sign-off    +28.4   0       +4.4   .        0     12,133
+026   ``026_eco3_layout.rst``           ECO         +55.0   0       +9.3   .        0     12,153
+026   ``026_eco3_layout.rst``           ECO         +12.5   0       +6.8   .        0     12,160
+027   ``027_eco3_signoff.rst``          sign-off    +63.5   0       +8.0   .        0     12,153
+027   ``027_eco3_signoff.rst``          sign-off    +23.2   0       +6.1   .        0     12,160
 ===== ================================= =========== ======= ======= ====== ======== ===== ========
 
 Runs 001 to 012 and 016 are the 1.125 GHz grade, and runs 013 to 015 the
@@ -80,7 +84,8 @@ Runs 001 to 012 and 016 are the 1.125 GHz grade, and runs 013 to 015 the
 GHz and the 1.25 GHz grade at commit a2d62b0. Runs 018 to 021 are ECO 1,
 in each pair the 1.125 GHz grade first; run 021 holds the release runs of
 release 1.2, two rounds at commits 0f2e030 and 4929fa0 with equal figures.
-Runs 022 to 025 are ECO 2, in the same order; run 025 holds the release runs of release 1.3. Run 022's slack is synthesis's
+Runs 022 to 025 are ECO 2, in the same order; run 025 holds the release runs of release 1.3.
+Runs 026 and 027 are ECO 3, in the same order. Run 022's slack is synthesis's
 own estimate, and its areas those of the netlists with both patches, which
 the layout does not take. Run 024's second row holds the figures that the
 recorded 1.25 GHz run wrote to runs/signoff.csv, whose verdict and report
