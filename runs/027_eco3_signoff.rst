@@ -86,7 +86,24 @@ four states on the final netlist::
     netlist: 23 runs, 0 failed
     15 passed, 0 failed
 
-4 Not checked
+4 Release runs
+================================================================================
+
+The release runs were made from clean clones of commit 901f1b9, one at a
+time, each with ``make signoff ECO=3 RELEASE=1`` (with ``GRADE=1250`` for
+the faster grade) as one command from an empty build folder, with the lock
+folder beside the clone. At 1.125 GHz the command rebuilt release 1.0 to its
+digest, ran ECO 1's stages with all three patches and ended::
+
+    SIGNOFF PASS cfu_eco3: 31 passed; not applicable: antenna, rebuilt, levels
+    15 passed, 0 failed
+
+with the release bars, ``lock`` and ``record`` (22 of 22 figures within the
+record) among its checks, in 4,792 s. Its synthesis netlist, final netlist
+and final DEF have the same SHA-256 digests as those of the recorded run
+(``27eaf880...``, ``3be16593...`` and ``42d9f292...``).
+
+5 Not checked
 ================================================================================
 
 ``make ECO=3 check-bad-inputs``, run on the 1.125 GHz layout after these
