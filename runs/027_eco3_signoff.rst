@@ -101,7 +101,12 @@ digest, ran ECO 1's stages with all three patches and ended::
 with the release bars, ``lock`` and ``record`` (22 of 22 figures within the
 record) among its checks, in 4,792 s. Its synthesis netlist, final netlist
 and final DEF have the same SHA-256 digests as those of the recorded run
-(``27eaf880...``, ``3be16593...`` and ``42d9f292...``).
+(``27eaf880...``, ``3be16593...`` and ``42d9f292...``). At 1.25 GHz the
+same command, after the first had ended, rebuilt release 1.1 and ended
+SIGNOFF PASS cfu_1250_eco3 (31 passed, ``record`` 22 of 22) with all 15
+steps passed, in 5,314 s, its netlists and final DEF again equal to the
+recorded run's (``e744669f...``, ``188e076f...`` and ``cfe4ed27...``).
+Release 1.4, ECO 3 on both grades, is commit 901f1b9.
 
 5 Not checked
 ================================================================================
